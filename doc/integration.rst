@@ -1,0 +1,100 @@
+=================================
+Grenadier-RXDSP chip integration
+=================================
+
+Grenadier-RXDSP is delivered to the PHY top as a hard block, ``rxdsp``, with
+TAIL_BANKS = 4. It sits between the AFE wrapper on its west side and the PCS on its east
+side, with the register port and the clocks on its north edge. The block uses every layer
+from Metal1 to TopMetal2 (signals up to Metal5, power on TopMetal1 and TopMetal2), so the
+top routes around it and not over it. Figures that need a routed run are marked "to be
+measured".
+
+Ports and budgets
+=================
+
+The ports, their timing and the register map are in the Grenadier-RXDSP interface
+document. The budgets below are what the top must meet outside the block. They count from
+the mean clock arrival at the block's registers, which the block's timing model includes.
+
+============== ========= ====================== ================================ ==============
+Interface      Edge      Neighbour              Outside budget                   Load
+============== ========= ====================== ================================ ==============
+AFE            west      AFE wrapper            4.2 ns in and out, dsp_clk       40 fF
+PCS            east      PCS                    2.9 ns in and out, dsp_clk       20 fF
+register       north     management block       16 ns in and out, cfg_clk        20 fF
+test           north     scan controller        16 ns in and out, shift mode     20 fF
+============== ========= ====================== ================================ ==============
+
+Inputs are timed with an sg13g2_buf_4 driver. The AFE pins sit at mid-height on the west
+edge and the PCS pins in the southern half of the east edge. Exact pin positions are to be
+measured from the routed block.
+
+Clocks and resets
+=================
+
+dsp_clk (156.25 MHz, from the PHY PLL) and cfg_clk (25 MHz, from the management block) are
+asynchronous to each other and enter on the north edge. In scan shift both run at 40 ns on
+the same ports. The block's clock insertion delay is to be measured, and the top should
+balance its own registers on the AFE and PCS paths against it.
+
+dsp_rst_n and cfg_rst_n are active low, asserted asynchronously and released inside the
+block. Each must be held low for at least 4 cfg_clk cycles (160 ns) with both clocks
+running, and they may be released in either order.
+
+A typical bring-up goes as follows.
+
+1. Assert both resets, start both clocks and release the resets after at least 160 ns.
+2. Write FIFO.depth with the echo delay of the AFE path in symbol periods, and the step
+   sizes and freezes that the application needs.
+3. Pulse dsp_rst_n so that the new depth is used, and wait for STATUS.ready.
+4. Start the transmit symbols. The block is primed once it holds the set depth, and from
+   then on each strobe gives a decision 11 cycles later.
+
+The echo delay must be measured on the real AFE path, from a symbol at pcs_tx_symbol to the
+first ADC sample that holds its echo, with the AFE wrapper's elastic buffer at its start
+fill. The interface document gives the bounds that the depth must meet.
+
+Power
+=====
+
+The block's supply pins are its TopMetal2 straps, VDD and VSS, 5 um wide with a pitch of
+100 um for each net, running east-west across the whole block. The top must connect every
+strap at both its west and its east end.
+
+Static drops add up over the levels of the hierarchy, so the chip's budget is shared
+between them. This block's share is 2% of 1.2 V (24 mV) per rail, counted from the straps'
+ends to the cells' rails. The drop of the top's grid up to the straps' ends belongs to the
+top's share and comes in addition. The specification estimates the block's power at
+180 mW at the typical corner and the full rate, and its drop at 10.9 mV per rail.
+
+=============================== ====================
+Figure                          Value
+=============================== ====================
+die size                        to be measured
+power at the workload           to be measured
+static drop, VDD and VSS        to be measured
+clock insertion delay           to be measured
+cell count                      to be measured
+scan chain lengths              to be measured
+=============================== ====================
+
+Hand-off views
+==============
+
+The Makefile builds the hand-off views from the routed database.
+
+================ ========================================================================
+View             Content
+================ ========================================================================
+GDS              the full layout, merged with the kit's cells and SRAM macros
+LEF              the abstract, with pins, supply straps and obstructions on every layer
+Liberty          a timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
+                 each written in a session with one corner and from constraints without
+                 the input driving cell
+netlist          the final Verilog netlist, with scan stitched
+SPEF             parasitics at each corner
+SDC              the constraints of the functional and the scan shift mode
+trunk report     every clock trunk segment with its layer and width
+================ ========================================================================
+
+The block has not been routed yet, so none of these views exists in a checked form.

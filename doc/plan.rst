@@ -1,0 +1,702 @@
+=============================
+Grenadier-RXDSP specification
+=============================
+
+Grenadier-RXDSP is the receive DSP of our 100BASE-T1 PHY. For each symbol it takes one
+10-bit ADC sample and the symbol that our own transmitter sent, cancels the near-end echo,
+equalizes the channel, removes narrowband pickup from the harness and slices one PAM3
+decision. The line runs at 66.67 MBd. The block runs on dsp_clk at 156.25 MHz (6.4 ns) and
+accepts a symbol every second cycle, which is 78.125 MSym/s and leaves headroom for the
+elastic buffer in the AFE wrapper. It is implemented flat as one level (top module
+``rxdsp``) on IHP SG13G2, with about 108,000 cells and nine 64 x 64 SRAMs.
+
+The ports, the registers, the register protocol, the resets and the outcome of requests
+that meet on one resource are specified in the Grenadier-RXDSP interface document. This
+document covers what the block computes, how it is pipelined and how it is laid out.
+
+
+Data flow
+=========
+
+::
+
+   afe_adc_data --> FFE (16 taps) ------------------------+
+                                                          v
+   pcs_tx_symbol --> FIFO --+--> echo head (taps 0-31) --> sum point --> slicer loop --+--> pcs_rx_decision
+                            |                             ^    ^                       |
+                            +--> history --> tail banks --+    |                       +--> afe_slicer_error
+                                             (taps 32 up)      |                       |
+                                    DFE taps 2-8, notch 2-4 ---+                       v
+                                                                                  LMS engine
+                                     (one error updates the FFE, DFE, notch, head and tail)
+
+The echo canceller has 32 + 128 x TAIL_BANKS taps. The first 32 (the head) sit in flops.
+The rest form the tail, TAIL_BANKS banks of 128 taps each (the sizing parameter, planned 4,
+range 2 to 5, so 288 to 672 taps in all). A tail bank keeps its
+coefficients and LMS accumulators in SRAM and filters a block of 32 symbols ahead of time.
+Throughput does not depend on TAIL_BANKS.
+
+A PAM3 symbol is coded in two bits as a two's complement number (01 is +1, 00 is 0, 11 is
+-1). The same code is used for pcs_tx_symbol, pcs_rx_decision and the internal symbols.
+
+========================= ============================ ==============================================
+Unit                      Module                       Contents
+========================= ============================ ==============================================
+AFE interface             ``afe_port``                 sample and strobe capture at the west edge,
+                                                       PGA gain and slicer error output registers
+AGC                       ``agc``                      mean sample magnitude against a target, steps
+                                                       the PGA gain code
+FFE                       ``ffe``                      16 T-spaced taps on the samples, LMS update
+Transmit path             ``pcs_port``, ``tx_fifo``    symbol capture at the east edge, 16-entry FIFO
+                                                       that pairs symbols with samples, decision output
+                                                       registers
+Echo head                 ``echo_head``                taps 0 to 31 in flops, LMS update
+Transmit history          ``tx_history``               circular buffer of 2048 symbols in one SRAM, the
+                                                       newest 32 symbols in flops, word streams to the
+                                                       banks
+Tail bank                 ``echo_bank``                128 taps, coefficient SRAM, accumulator SRAM,
+                                                       symbol rings, block filter, output shift
+                                                       register, gradient array, error buffer,
+                                                       sequencer
+Tail combiner             ``echo_tail_sum``            end of the cascade of bank sums
+Slicer loop               ``slicer_loop``              sum point, DFE tap 1, notch tap 1, slicer,
+                                                       error and notch residual
+DFE                       ``dfe``                      taps 2 to 8, LMS update of all 8 taps
+Notch                     ``notch``                    4-tap LMS predictor on the notch residual, taps
+                                                       2 to 4 outside the loop
+LMS engine                ``lms_engine``               registers the error with its step sizes and
+                                                       freezes, pipelined fan-out to all adaptive units
+Register port             ``cfg_regs``, ``cfg_cdc``    register file on cfg_clk, handshakes to
+                                                       dsp_clk, coefficient readback
+Wrappers                  ``sram_64x64``,              the only places where kit cells and macros are
+                          ``clock_gate``,              instantiated
+                          ``sync_2ff``, ``reset_sync``
+========================= ============================ ==============================================
+
+
+Numerics
+========
+
+The block is bit exact against the reference model in ``model/``. Sequences are indexed by
+the accepted strobe n (the interface document says which strobes are accepted). s[n] is the
+signed 10-bit sample at strobe n and x[n] is the symbol (-1, 0 or +1) popped from the
+transmit FIFO for strobe n. As long as the FIFO does not run empty, x[n] is the n-th symbol
+taken in since the block became ready, and an empty FIFO gives 0. All sequences are 0 at
+negative indices and after a dsp reset. In the equations ``sat_k`` saturates to a
+k-bit signed range, ``>>>`` is an arithmetic shift right (floor) and all sums are exact.
+
+::
+
+   ffe[n]  = sat16( (sum k=0..15 of f_k * s[n-k]) >>> 12 )
+   H[n]    = sum k=0..31 of w_k * x[n-k]                      head echo, fits 21 bits
+   T[n]    = sum over banks of bank_sum_b[n]                  tail echo, fits 26 bits
+   echo[n] = (H[n] + T[n]) >>> 4
+   D2[n]   = sum i=2..8 of b_i * d[n-i]                       D1[n] = b_1 * d[n-1]
+   N2[n]   = sum i=2..4 of ((p_i * r[n-i]) >>> 10)            N1[n] = (p_1 * r[n-1]) >>> 10
+   u[n]    = ffe[n] - echo[n] - D2[n] - D1[n]
+   y[n]    = u[n] - N2[n] - N1[n]
+   d[n]    = +1 if y[n] >= 64, -1 if y[n] <= -64, else 0
+   e[n]    = y[n] - 128 * d[n]                                e8[n] = sat8(e[n])
+   r[n]    = sat8(u[n] - 128 * d[n])                          notch residual
+
+Each notch product is shifted separately before the sum. The notch predicts from r[n], the
+slicer input before the notch's own correction, minus the decision level. A predictor fed
+with the error after that correction forms an all-pole loop and cannot null a tone.
+
+Coefficients are rounded from 32-bit accumulators. The FFE, DFE, head and tail
+coefficients are ``sat16((acc + 2^15) >>> 16)`` and the notch coefficients are
+``sat12((acc + 2^19) >>> 20)``. After reset all accumulators are 0 except the FFE cursor,
+acc_f[2] = 2^28, which gives f_2 = 4096 (unity gain).
+
+The update from e8[j] is made in step j+5, after symbol j+5 has used the coefficients and
+before symbol j+6 does. The coefficients "as of n" are therefore those after the updates
+of e8[0] to e8[n-6], counted in accepted strobes whatever their spacing. Each unit commits
+its update at its point of use, so that any legal strobe spacing gives the same
+numbers. If the strobes stop after symbol N-1, the coefficients and their readback are
+those after e8[0] to e8[N-6], and the later errors wait for the strobes that apply them.
+The step sizes and freezes used for e8[j] are the values that the dsp side holds when e8[j]
+leaves the slicer loop. Products are exact, the shift is to the left and sat32 applies to
+the new accumulator.
+
+::
+
+   FFE,   k = 0..15, unless freeze_ffe:    acc_f[k] = sat32(acc_f[k] - ((e8[j] * s[j-k]) << mu_ffe))
+   DFE,   i = 1..8,  unless freeze_dfe:    acc_b[i] = sat32(acc_b[i] + ((e8[j] * d[j-i]) << mu_dfe))
+   notch, i = 1..4,  unless freeze_notch:  acc_p[i] = sat32(acc_p[i] + ((e8[j] * r[j-i]) << mu_notch))
+   head,  k = 0..31, unless freeze_head:   acc_w[k] = sat32(acc_w[k] + ((e8[j] * x[j-k]) << mu_echo))
+
+The tail adapts in periods of 64 symbols, as described under the tail bank schedule.
+
+The AGC does not feed back into the numerics. It sums abs(s[n]) over blocks of 256 accepted
+samples (n = 256k to 256k+255, with abs(-512) = 512) and takes mean = sum >> 8 at the end of
+each block. Unless freeze_agc is set, the gain code steps down by one if the mean is above
+target + 8 (floor 0) and up by one if it is below target - 8 (ceiling 63). The gain resets
+to 32. freeze_agc and the target are the values in force for the block's last sample.
+
+
+Pipeline and latency
+====================
+
+Cycle 0 is the cycle in which afe_adc_strobe is high at the port. Each row lists the
+register outputs that hold sample n's values in that cycle. Nothing in the receive path
+stalls and each stage carries a valid bit, so the latency from strobe to decision is 11
+cycles at any strobe spacing, one cycle inside the limit of 12.
+
+===== ===============================================================================
+Cycle Registers holding sample n
+===== ===============================================================================
+0     afe_adc_data and afe_adc_strobe at the west pins
+1     west input registers (``sample_c1``, ``strobe_c1``)
+2     accepted step pulse ``step_c2`` and popped symbol ``x_c2`` from the FIFO, each
+      bank starts step n
+3-5   FFE products and adder tree, head delay line and head echo sum, bank 0's last
+      adds for the block, bank 0's output shift register (cycle 4) and the hop to the
+      combiner (cycle 5)
+6     ffe[n], H[n] and T[n] (``tail_sum_c6``) at the sum point
+7     sum point, ffe[n] - echo[n] - D2[n], with N2[n] beside it
+8     loop first half, N1[n] and D1[n]
+9     loop second half, d[n], e8[n] and r[n]
+10    afe_slicer_error and afe_error_valid at the west pins, decision on its way east
+11    pcs_rx_decision and pcs_rx_valid at the east pins
+===== ===============================================================================
+
+The DFE taps 2 to 8 and notch taps 2 to 4 use d and r of symbol n-2 and older. At the full
+rate d[n-2] is present in cycle 9 of symbol n-2, which is cycle 5 of symbol n, in time for
+the sum point.
+
+Slicer loop
+-----------
+
+The loop carries DFE tap 1, notch tap 1, the slicer and the error subtraction. It must close
+in one symbol, which at the full rate is two cycles. d[n] and r[n], present in cycle 9 of
+symbol n, feed the first half of symbol n+1 in that same cycle, which is its cycle 7. We
+split it at the notch product. The first half forms p_1 * r[n-1] (a 12-bit coefficient
+times the 8-bit residual) and selects +b_1, 0 or -b_1 from d[n-1]. The second half adds the
+four terms, slices, and forms e8 and r with their saturation. The operands of the notch product are kept narrow on
+purpose, since a 16 x 12 product with a carry-propagate adder already takes about 6.1 ns at
+the slow corner.
+
+Each half has 6.4 ns less 0.19 ns of uncertainty and the capture flop's setup, about
+5.97 ns for a path in which each cell carries the 1.12 late derate. A trial synthesis of the
+loop's logic alone, at the slow corner with that derate and the synthesis tool's wire
+estimate, gave these figures (an estimate before placement).
+
+============ ======================================= ================ ===========
+Half         Longest path                            Arrival (ns)     Slack (ns)
+============ ======================================= ================ ===========
+First        r[n-1] through the 12 x 8 product to N1 3.97             2.0
+Second       N1 through the sum, slicer and r's sat8 3.63             2.4
+============ ======================================= ================ ===========
+
+The 2 ns left in each half are for wires and the clock skew between the loop's registers,
+which is why the whole loop is placed together in the west column next to the AFE pins.
+
+
+Echo canceller tail
+===================
+
+Bank b holds taps 32+128b to 159+128b. Its coefficient SRAM has two halves of 32 words,
+each word four 16-bit coefficients. One half is active for the filter, the other is the
+shadow that the LMS update writes. Its accumulator SRAM holds 128 accumulators of 32 bits,
+two to a word. The history SRAM is shared by all banks and holds the transmit symbols,
+32 to a word.
+
+Each accepted strobe starts one step of two cycles (A and B) in all banks. Strobes are at
+least two cycles apart, so steps never overlap, and when strobes are sparser the banks
+wait. Everything that passes between the cycle-timed receive path and the strobe-stepped
+banks is defined in strobes, and its worst case in cycles is checked at the minimum
+spacing.
+
+==================== ============================================= =====================================
+SRAM                 Cycle A                                       Cycle B
+==================== ============================================= =====================================
+Coefficient          read one active word (4 taps) for the filter  shadow write on every other step
+Accumulator          read one word (2 taps)                        write back the word read in the
+                                                                   previous step
+History (shared)     read one word for one bank's ring, on a       pack-buffer flush, once every 32
+                     fixed schedule                                symbols
+==================== ============================================= =====================================
+
+Filter
+------
+
+A block is 32 receive symbols, and output block q is samples 32q to 32q+31. A bank reads
+the block's 32 active words in 32 steps, from its oldest tap down to its newest, and adds
+each coefficient, selected by the transmit symbol as +c, 0 or -c, into the block's 32
+partial sums. A word read in step s is added in step s+1. The newest symbol of the block,
+x[32q-1] for tap 32, is needed only in the last adds. The 64-bit word fans out to 32 lanes,
+so it is captured in several copies, one for each group of lanes.
+
+Banks 1 and up are further from the sum point, so each starts its blocks h_b = ceil(b/2)
+steps early (0, 1, 1, 2, 2 for banks 0 to 4). Bank b reads block q in steps 32q-32-h_b to
+32q-1-h_b, all from the half that is active at step 32q-32-h_b (a swap in that step
+counts), and
+
+::
+
+   bank_sum_b[n] = sum over k = 32+128b .. 159+128b of c_k * x[n-k]      exact, fits 23 bits
+
+Blocks whose read steps start before step 0 use zeros.
+
+At the end of its last adds a bank loads its 32 sums into an output shift register in one
+cycle and sends one sum per strobe. The streams are added in a cascade that follows the
+bands and ends at bank 0: bank 3 into bank 1 along the north bands, bank 2 (and bank 4 into
+bank 2) along the south bands into bank 0, and the north sum into bank 0 through the west
+column. Each hop is one register that advances on the strobe, which is why a bank starts
+h_b steps early. Bank 0's sum for sample n leaves its shift register in cycle 4 after
+strobe n and reaches the combiner in cycle 5.
+
+Symbols
+-------
+
+A block of bank b spans x[n-159-128b] to x[n-1-128b], which is five history words, and an
+LMS period spans six. Each bank keeps rings of five words for the filter and six for the
+gradient, so it reads one new history word per block and two per period. That is 8 history
+reads per bank in 64 steps, 32 of the 64 read slots at four banks and 40 at five. The
+newest symbols, not yet in the SRAM, come from the history's flops. The history logic
+sends each bank its words over a narrow pipelined path through the west column.
+
+LMS periods
+-----------
+
+For its period p, bank b takes the errors e8[j] with j = 64p+o_b to 64p+o_b+63, where
+o_b = 26 - h_b. The bank holds them (truncated to 8 bits) in a buffer and computes
+
+::
+
+   g_k   = sum over the period of e8[j] * x[j-k]                         exact
+   acc_k = sat32(acc_k + (g_k << mu_echo))                               each tap k of the bank
+   c_k   = sat16((acc_k + 2^15) >>> 16)                                  written to the destination half
+
+two taps per step, oldest tap first, in steps 64p+o_b+70 to 64p+o_b+133. The destination
+half is the shadow half at the period's first processing step, after any swap in that step,
+and it stays fixed for the whole period. At step 64p+o_b+134, which is the first read step
+of block 2p+6, the destination half becomes active. freeze_tail and mu_echo are sampled at
+the period's first processing step and held for the period. A frozen period writes nothing
+and does not swap. Only periods whose first processing step is 0 or later count.
+
+The error of sample j reaches the banks about 10 cycles after strobe j, which is 3 to 5
+strobes later depending on the spacing. Each bank therefore keeps the errors tagged by their
+strobe in a short holding register and writes e8[j] into the buffer at step j+6. The last
+error of a period is written at step 64p+o_b+69, one step before processing starts. The
+errors of the next period collect meanwhile, so the buffer is double.
+
+A coefficient word (four taps) is written in cycle B of the step after its second
+accumulator word was processed. The last word of a period, which holds the bank's four
+newest taps, is therefore written in the swap step itself, after its half has become
+active. It still goes to the period's destination half, which is why the destination is
+fixed at the period's first step. The filter reads that word last in the block, 31 steps
+later, so the new block uses the new value.
+
+Worked example at the minimum spacing
+-------------------------------------
+
+Take bank 0 (h_0 = 0, o_0 = 26) with one strobe every two cycles, strobe n in cycle 2n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 10 20
+
+   * - Event
+     - Step
+     - Cycle
+   * - e8[26], the first error of period 0, at the slicer outputs
+     -
+     - 61
+   * - e8[26] written into the error buffer
+     - 32
+     - 64
+   * - e8[89], the last error of period 0, written
+     - 95
+     - 190
+   * - processing of period 0 starts with taps 159 and 158
+     - 96
+     - 192
+   * - processing ends with taps 33 and 32
+     - 159
+     - 318
+   * - swap, block 6 (samples 192 to 223) starts reading taps 159 to 156 from the new half
+     - 160
+     - 320
+   * - the word of taps 35 to 32 written into the new active half (cycle B), and period 1
+       starts processing into the other half
+     - 160
+     - 320
+   * - block 6 reads the word of taps 35 to 32
+     - 191
+     - 382
+   * - last adds of block 6
+     - 192
+     - 384
+   * - T[192] present in ``tail_sum_c6``
+     -
+     - 390
+
+For a step, the cycle given is that of its strobe. The error arrives by cycle 63, one cycle
+before the strobe of the step that writes it. Had the word of taps 35 to 32 gone into the shadow half of step 160, it would have landed in
+period 1's destination and block 6 would have used a coefficient two periods old.
+
+The other banks follow the same pattern, shifted by their look-ahead.
+
+====== ===== ===== ================== ================= ==============
+Bank   h_b   o_b   Errors of period 0 Processing steps  Swap step
+====== ===== ===== ================== ================= ==============
+0      0     26    26 to 89           96 to 159         160
+1, 2   1     25    25 to 88           95 to 158         159
+3, 4   2     24    24 to 87           94 to 157         158
+====== ===== ===== ================== ================= ==============
+
+Readback
+--------
+
+Reading a tail coefficient takes no SRAM cycle of its own. The bank captures the requested
+word when the filter reads it, which happens once in every 32 steps, and returns the active
+half's value. When no strobe has come for 8 cycles, the bank reads the word directly
+instead. A step whose cycle A would fall in the direct read's second cycle takes
+precedence. The direct read is then dropped and the readback waits for the filter's read of
+the word or the next idle window.
+
+SRAM read timing
+----------------
+
+The macro's clock-to-output is 5.22 ns at the slow corner and 5.87 ns with the aging
+derate, and a capture flop needs 0.35 ns of setup.
+
+=========================================== ==========
+Read path                                   ns
+=========================================== ==========
+clock-to-output with the aging derate       5.87
+capture setup                               0.35
+setup uncertainty                           0.19
+sum, against a single cycle of 6.40         6.41
+left for wires and lane copies in 12.80     6.39
+=========================================== ==========
+
+A read cannot be captured one cycle after the macro's clock edge even before any wire, so
+all SRAM reads are two-cycle paths, written from the macro's A_CLK. The macro samples the
+address at the edge that ends cycle A, and A_DOUT is captured two edges later, straight into
+the registers that use it. No macro is read in the cycle after a read, and the SRAM wrapper
+asserts this in simulation. A write (A_REN low) leaves A_DOUT unchanged, so cycle B
+can carry a write. Because the addresses are fixed sequences, each read is issued one step
+before its data is used.
+
+After dsp_rst_n is released all banks and the history clear their SRAMs with 64 writes,
+in parallel, before the first step. The SRAMs are not reset otherwise.
+
+
+Clocks, resets and test
+=======================
+
+dsp_clk (6.4 ns) and cfg_clk (40 ns) are asynchronous. Control registers cross from
+cfg_clk to dsp_clk by a toggle handshake with the data held stable, readback data crosses
+back the same way, and status bits are synchronized. Every crossing path is bounded by a
+6.4 ns maximum delay that ignores clock latency, with its hold check removed. Each domain
+has its own reset synchronizer, takes the other's reset through a two-flop synchronizer, and
+uses it as a synchronous clear of its half of each handshake. What a reset of one domain
+alone does and how long a reset must be are given in the interface document.
+
+The block has full scan in 16 chains balanced to within one flop, using sg13g2_sdfrbp_1.
+Clock gating uses sg13g2_slgcp_1 with its test enable on scan_en. In scan shift, both clocks
+run at 40 ns on their own ports, scan_mode bypasses the reset synchronizers and holds the
+SRAMs' A_MEN low. A chain that passes from one clock tree to the other gets a lockup latch
+(sg13g2_dllrq_1), and no chain ends on a synchronizer's first stage. The SRAMs' BIST pins
+are tied off and A_DLY is tied to 1.
+
+
+Timing targets and derates
+==========================
+
+Setup is checked at slow_1p08V_125C, hold at slow_1p08V_125C and fast_1p32V_m40C, and the
+typical corner is used for power. The aging requirement (a 15-year mission profile) adds a
+7% late derate on all cells for setup and a 4% late derate on clock cells for hold, both on
+top of 5% OCV. We apply them in the constraints, on top of the installed kit.
+
+=================== ================= ================= ============ ============
+Corner              Clock cells late  Data cells late   Nets late    Cells and
+                                                                     nets early
+=================== ================= ================= ============ ============
+slow_1p08V_125C     1.12              1.12              1.05         0.95
+fast_1p32V_m40C     1.09              1.12              1.05         0.95
+=================== ================= ================= ============ ============
+
+At the slow corner the clock cells carry 1.12, so the capture clock of a hold check there is
+derated by 12% where the requirement asks for 9%. We accept that extra pessimism to keep one
+set of derates per corner.
+
+================================== ==========================
+Target                             Value
+================================== ==========================
+dsp_clk period                     6.4 ns (cfg_clk 40 ns)
+setup uncertainty                  190 ps on dsp_clk, 1.2 ns on cfg_clk
+hold uncertainty                   50 ps
+transition limit                   0.8 ns on data nets, 0.4 ns on clock nets, in both modes
+crossing bound                     6.4 ns
+strobe to decision                 at most 12 cycles, fixed
+starting utilization               60%
+static IR drop                     2% of 1.2 V (24 mV) per rail
+================================== ==========================
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival. Inputs are driven by sg13g2_buf_4 and
+outputs are loaded with 20 fF, or 40 fF at the AFE, which sits past the analog guard ring.
+The AFE's retiming flops spend 4.2 ns (65%) of each cycle and leave the block 2.2 ns, so
+each input is captured by a flop next to its pin and each output is driven by a flop next
+to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 20
+
+   * - Interface
+     - Outside (ns)
+     - Inside, derated
+     - Left for wire and buffers (ns)
+   * - AFE in
+     - 4.2
+     - 6.4 - 4.2 - 0.19 uncertainty - 0.35 setup
+     - 1.66
+   * - AFE out
+     - 4.2
+     - 6.4 - 4.2 - 0.19 - 0.56 clock-to-output into 40 fF
+     - 1.45
+   * - PCS in
+     - 2.9
+     - 6.4 - 2.9 - 0.19 - 0.35
+     - 2.96
+   * - PCS out
+     - 2.9
+     - 6.4 - 2.9 - 0.19 - 0.50 clock-to-output into 20 fF
+     - 2.81
+   * - register in and out
+     - 16
+     - 40 - 16 - 1.2 uncertainty
+     - 22.8
+
+The clock-to-output figures are those of sg13g2_sdfrbp_1 at the slow corner with the 1.12
+derate. Decisions and transmit symbols cross the roughly 2 mm between the slicer loop and
+the east edge in two registered hops each, so each hop covers about 1 mm in a cycle. In
+scan shift each port has 16 ns of the 40 ns period outside.
+
+
+Floorplan
+=========
+
+The die is a rectangle with an aspect ratio of 1.5:1, long east-west, and its size is fixed
+at RTL freeze from the placed area at 60% utilization, counted as standard cells plus
+macros over the core. The kit's macro is 784.48 x 64.36 um (0.050 mm2), so the nine macros
+take 0.454 mm2. With 1.9 mm2 of logic the core is (1.9 + 0.454) / 0.6 = 3.92 mm2, and the
+die is about 2.43 x 1.62 mm. The plan must not depend on the exact figure, so no row of the
+floorplan holds more than two macros side by side (1.57 mm of the 1.84 mm east of the west
+column).
+
+::
+
+    north: cfg, scan, clock and reset pins over the west column only
+    +-------------------+-----------------------+---------------------+
+    | cfg_regs, cfg_cdc | C1 (pins down)        | C3 (pins down)      |
+    | AGC               | bank 1 logic          | bank 3 logic        |
+    | FFE               | A1 (pins up)          |                     |
+    | slicer loop       | history logic         | A3 (pins up)        |
+    | DFE, notch        | H (pins up)           | A2 (pins down)      |  east:
+    | echo head, FIFO   | A0 (pins down)        |                     |  PCS pins in
+    | tail combiner     | bank 0 logic          | bank 2 logic        |  bank 2's band
+    | LMS engine root   | C0 (pins up)          | C2 (pins up)        |
+    +-------------------+-----------------------+---------------------+
+    |<---- 587 um ----->|<------- 959 um ------>|<------ 880 um ----->|    height 1617 um
+    west: AFE pins at mid-height, next to the FFE and the slicer loop
+
+C is a bank's coefficient SRAM, A its accumulator SRAM and H the history SRAM. Each bank's
+logic lies between its two macros, which face it. The filter array sits by C and the
+gradient array by A. A macro has its signal pins on its bottom edge in R0 (pins down) and on
+its top edge in MX (pins up). Its supply pins run north-south on Metal4, so the macros are
+placed R0 or MX only. The floorplan script finds them by instance name and places banks by
+index into slots (columns of two banks east of the west column), so it serves TAIL_BANKS
+from 2 to 5. Bank 0, the one with no look-ahead to
+spare, is next to the west column and the combiner.
+
+Metal4 is obstructed over the whole macro and Metal5 runs east-west, so no signal crosses a
+macro north-south. The walls along the center line split the bank columns into bands that
+connect only through the west column and the channel between the two bank columns. The
+history band between H and A1 reaches the banks through the west column. Everything that
+crosses (history words, the error broadcast, sums, readback and decisions) runs east-west on
+Metal3 and Metal5 in the bands, pipelined.
+
+Area by region
+--------------
+
+Column widths follow from each region's placed area at 60%. The west column is sized
+from its logic, and each bank column is at least one macro wide, with the macros flush east
+and the bank bands reaching west past them where the area asks. The cell counts below are
+our estimates, scaled to the 1.9 mm2 of logic (17.6 um2 a cell on average), and will be
+replaced by the first synthesis figures. The hold cells on the macro inputs, about two delay
+cells a pin, are counted in the banks.
+
+======================= =================== ============= ============ ============ ========== =========
+Region                  Contents            Cells         Logic mm2    Macros mm2   At 60%     Width
+                                            (estimate)    (estimate)                mm2        um
+======================= =================== ============= ============ ============ ========== =========
+West column             all units but the   32,300        0.57         0            0.95       587
+                        banks and history
+West bank column        banks 0 and 1,      38,500        0.68         0.252        1.55       959
+                        history
+East bank column        banks 2 and 3       37,000        0.65         0.202        1.42       880
+Total                                       107,800       1.90         0.454        3.92       2,426
+======================= =================== ============= ============ ============ ========== =========
+
+Each bank is estimated at 18,500 cells and the history logic at 1,500. In the west bank
+column the bands are then about 742 um tall for each bank and 134 um for the history.
+
+Pins
+----
+
+The block has 149 signal pins. The 26 AFE pins sit at mid-height on the west edge, next to
+the FFE and the slicer loop. The 6 PCS pins sit on the east edge in bank 2's band. The 79
+register port pins, 34 test pins and 4 clock and reset pins are on the north edge over the
+west column, since the macros sit flush with the north edge further east. At the minimum
+Metal2 pitch of 0.48 um the 117 north pins need 56 um of the west column's 587 um.
+
+
+Power grid
+==========
+
+Signals use Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2 (horizontal) carry only
+power, and the block's supply pins are its TopMetal2 straps. Metal1 rails are joined to
+TopMetal1 by via stacks. Each SRAM gets Metal5 straps across its Metal4 VDD!, VDDARRAY! and
+VSS! pins, joined to TopMetal1.
+
+Power estimate
+--------------
+
+We estimate the power at the typical corner (1.2 V) for the full rate of one strobe every
+two cycles, which gives 78.125 M steps a second. The SRAM figure is the macro datasheet's
+56.8 pJ an access. These are estimates until the power run on the workload exists.
+
+=============================== ================================================ ============
+Part                            Basis                                            mW
+=============================== ================================================ ============
+coefficient SRAMs, 4            1.5 accesses a step                              26.6
+accumulator SRAMs, 4            2 accesses a step                                35.5
+history SRAM                    about 0.53 accesses a step                       2.4
+flop clock pins                 20,000 flops, 60% enabled, 26 fJ a cycle         49
+clock tree                      buffers and wires                                20
+combinational logic             88,000 cells, 0.15 toggles a cycle, 18 fJ        37
+flop outputs                    0.1 toggles a cycle, 30 fJ                       9
+total                                                                            180
+=============================== ================================================ ============
+
+That is 150 mA per rail over 3.92 mm2, or J = 38 nA/um2 on average. We size the grid for
+1.25 J to cover the denser bank regions.
+
+Straps and drop
+---------------
+
+The grid has Metal1 followpin rails 0.44 um wide (one VDD rail every 7.56 um), TopMetal1
+straps 5 um wide with a pitch of 100 um for each net, and TopMetal2 straps 5 um wide with a
+pitch of 100 um for each net. The kit's technology LEF gives 0.135 ohm/sq for Metal1,
+0.021 for TopMetal1 and 0.0145 for TopMetal2, 20 ohm a cut for Via1 to Via4, 4.0 for TopVia1
+and 2.2 for TopVia2. We take the TopMetal2 straps as fed at both ends, on the west and east
+edges, because that is how the chip connects them. A strap fed at both ends with a uniform
+load drops i R L^2 / 8 at its middle, where i is the current per unit length and R the
+resistance per unit length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Segment
+     - Arithmetic, with 1.25 J = 4.78e-8 A/um2
+     - Drop (mV)
+   * - TopMetal2 strap, 2426 um between its fed ends
+     - 4.78e-8 x 100 x (0.0145 / 5) x 2426^2 / 8
+     - 10.20
+   * - TopVia2 at a crossing, 4 cuts
+     - (4.78e-8 x 100 x 100) x 2.2 / 4
+     - 0.26
+   * - TopMetal1 strap, 100 um between TopMetal2 straps
+     - 4.78e-8 x 100 x (0.021 / 5) x 100^2 / 8
+     - 0.03
+   * - via stack Metal1 to TopMetal1, 12 cuts a level and 6 TopVia1 cuts
+     - (4.78e-8 x 7.56 x 100) x (4 x 20 / 12 + 4.0 / 6)
+     - 0.26
+   * - Metal1 rail, 100 um between stacks
+     - 4.78e-8 x 7.56 x (0.135 / 0.44) x 100^2 / 8
+     - 0.14
+   * - total per rail
+     -
+     - 10.9
+
+The total is 0.9% of 1.2 V, so the grid holds the 24 mV limit for up to 2.2 times the
+estimated power. Nearly all of the drop is along the TopMetal2 straps. Fed at one end only,
+the same straps would drop over 40 mV, so the chip must connect both ends. Fed over the whole
+length of each strap, as a check without named sources does, the drop is under 1 mV and
+shows little. Each strap carries at most 5.8 mA at its ends, against the 80 mA that
+TopMetal2's 16 mA/um allows at 5 um, and each via stack carries 36 uA.
+
+Each SRAM draws up to 7.4 mA (the accumulator macro). Its VDD! pins cover the lower 38.8 um
+of the macro, its VDDARRAY! pins the upper 18.9 um and its VSS! pins the full height. We run
+four Metal5 straps 4 um wide east-west over each macro, one VDD strap over each of the two
+VDD pin rows and two VSS straps beside them. They meet each TopMetal1 strap that crosses the
+macro (eight of them), so a strap segment of 100 um carries under 1 mA and drops under
+0.5 mV, with 2 mA/um of Metal5 allowing 8 mA.
+
+
+Clock tree
+==========
+
+dsp_clk enters on the north edge at the east end of the west column. The trunk, from the
+root down to the last buffer above the leaf nets, runs on Metal4 and Metal5 with a
+non-default rule of twice the minimum width (0.40 um against 0.20 um), for electromigration
+and aging margin. It is a north-south spine on Metal4 along the east side of the west
+column, with east-west branches on Metal5 into each band (bank 0, history, bank 1, and on
+across the channel to banks 2 and 3), buffered inside the bands. A second spine in the
+channel between the bank columns is added if its width allows. The spine cannot run over the
+macro walls, where Metal4 is blocked and no buffer can be placed.
+
+Leaf nets, below the last trunk buffer, route on Metal2 and Metal3, and the clock gates sit
+at the leaf level. The kit's Liberty limits the fanout of all cells to 8, clock cells included,
+so the estimated 20,000 flops need about 2,500 leaf nets and four levels of buffers above
+them. The port registers hang near the mean clock arrival, since the port budgets count from it.
+
+The SRAM clock pins hang on the register tree and are clocked on time or slightly early,
+never late. Their reads have two cycles, and their inputs need up to 1.04 ns of hold at the
+slow corner, which a late clock would make worse. The project's trunk report shows each trunk
+segment on Metal4 or Metal5 at double width, with only via stacks below. cfg_clk drives a
+small tree over the north of the west column under the same rules.
+
+
+Verification
+============
+
+The reference model in ``model/`` computes the numerics above, bit for bit, and writes the
+test vectors. The self-checking top-level testbench is written from this specification and
+the interface document. It compares every decision, slicer error and gain with the vectors
+and the coefficient readback at the end of each run. Its runs are selected by plusarg.
+
+==================== ====================================================================
+Run                  What it shows
+==================== ====================================================================
+``+test=workload``   one strobe every two cycles, throughput, latency, activity for power
+``+test=bursts``     irregular strobes, bursts and gaps at the minimum spacing across tail
+                     period and block boundaries
+``+test=dsp_reset``  dsp reset alone in mid-traffic with a write and a readback pending,
+                     then a replay from symbol 0, and an access in the first cycle after
+``+test=cfg_reset``  cfg reset alone in mid-traffic, decisions go on, and an access in
+                     the first cycle after
+``+test=resets``     both resets at their minimum length, alone and together, asserted in
+                     each cycle of a register transfer, from a random start state
+``+test=registers``  every register, write-one-to-clear, unmapped addresses, readback of each
+                     coefficient class, a tail readback across a swap, a readback while
+                     strobes stop and restart at each cycle offset
+``+test=freeze``     freeze, unfreeze and step-size changes at several steps of a tail
+                     period
+``+test=fifo``       underflow, overflow, the illegal symbol and strobes one cycle apart
+``+test=tone``       narrowband tone, error power falling with the notch
+==================== ====================================================================
+
+Every run checks the cfg protocol, that no output is unknown after reset, and that valid
+pulses come only for accepted strobes. Short scripts of ours add a scan shift simulation through
+all chains, a short four-state simulation in which no control output is unknown after
+reset, the trunk report, a check of the derates in the constraints, and a check of the
+placed design against this floorplan.
