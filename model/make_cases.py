@@ -177,7 +177,7 @@ def report(arguments, results):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tail-banks", type=int, default=4)
+    parser.add_argument("--tail-banks", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--trace", metavar="DIR", help="write DIR/<case>.trace")

@@ -2,7 +2,7 @@
 // The scan chains are stitched in layout, so scan_in is unread here and scan_out is tied low.
 
 module rxdsp #(
-  parameter int TAIL_BANKS = 4
+  parameter int TAIL_BANKS = 3
 ) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
