@@ -1,0 +1,40 @@
+# Equivalence of the last netlist of the flow with the RTL
+#
+#   make equiv                   the synthesized netlist against the RTL
+#   make equiv EQUIV_NETLIST=F   another netlist of the same top, for example the placed one
+#
+# The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the build
+# folder's real path with the reference and the netlist one folder below.
+
+EQUIV_DIR     ?= $(BUILD_DIR)/equiv
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+EQUIV_LIBS     = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(KIT_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_WALL    ?= 1800
+
+.PHONY: equiv
+
+equiv: $(EQUIV_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox RM_IHPSG13_1P_64x64_c2_bm_bist \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['dsp_clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -5 equiv.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }

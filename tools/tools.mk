@@ -1,0 +1,20 @@
+# Tool command lines for synthesis, layout, simulation and equivalence
+
+TOOLS_MK := 1
+
+TOOL_THREADS ?= 8
+
+# Synthesis
+SYNTH = gatesyn tools/synth.tcl
+
+# Layout
+PNR = laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+# Pictures of a layout, from its DEF
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+# Simulation
+SIM = poppy sim --threads $(TOOL_THREADS)
+
+# Equivalence
+EQUIV = eqcheck
