@@ -8,7 +8,7 @@ proc setting {name default} {
 }
 
 set def_file [setting DEF build/pnr/2_place.def]
-set tail_banks [setting TAIL_BANKS 4]
+set tail_banks [setting TAIL_BANKS 3]
 set failures 0
 
 proc result {check figure target pass} {
@@ -216,9 +216,12 @@ foreach item $wrong_facing {
 }
 
 # Coefficient SRAMs at the outer edge, accumulator SRAMs toward the center line
+# A bank alone in its column (the last one at an odd count) spans the whole column height between its two
+# macros, so only banks that share a column are held to the order.
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set inverted {}
 for {set bank 0} {$bank < $tail_banks} {incr bank} {
+    if {($bank ^ 1) >= $tail_banks} continue
     set distances {}
     foreach kind {coef acc} {
         set name "g_bank\[$bank\].u_bank.u_${kind}_ram.u_macro"

@@ -1,0 +1,99 @@
+# Implementation flow: synthesis, floorplan, scan swap, power grid and placement
+
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+DESIGN_TOP     ?= rxdsp
+TAIL_BANKS     ?= 4
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC       ?= constraints/rxdsp_func.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+KIT_DIR        ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+BUILD_DIR ?= build
+SYNTH_DIR  = $(BUILD_DIR)/synth
+PNR_DIR    = $(BUILD_DIR)/pnr
+STAMP_DIR  = $(BUILD_DIR)/stamps
+
+# Environment of every stage. The constraints pick their derates from the sign-off corner.
+FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) TOOL_THREADS=$(TOOL_THREADS) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_DIR=$(SYNTH_DIR) PNR_DIR=$(PNR_DIR) \
+  SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+
+.PHONY: synth floorplan place FORCE
+
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+floorplan: $(PNR_DIR)/1_3_pdn.odb
+place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/place.png
+
+# Content stamps
+# A stage reruns when the sum of its inputs changes. The stamp is rewritten only then, so make can go by its date.
+# Each stage sums only its own sections of the settings.
+SETTINGS_HEADINGS = Kit views|Layout|Synthesis|Floorplan|Scan|Power grid|Placement
+LAYOUT_SETTINGS   = Kit views|Layout
+
+define stamp
+	@mkdir -p $(@D)
+	@{ awk -v want='^# ($(1))$$' -v all='^# ($(SETTINGS_HEADINGS))$$' '$$0 ~ all { keep = ($$0 ~ want) } keep' flow/settings.tcl; \
+	   cat $(filter-out FORCE,$^); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define layout
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	$(FLOW_ENV) INPUT_DB=$(2) OUTPUT_DB=$@ NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc \
+	  $(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || { rm -f $@; tail -40 $(PNR_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl
+
+$(STAMP_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call stamp,Kit views|Synthesis,$(SYNTH) TAIL_BANKS=$(TAIL_BANKS) $(RTL_FILES))
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(FLOW_ENV) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_PARAMETERS="TAIL_BANKS=$(TAIL_BANKS)" \
+	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(SYNTH_DIR)/$(DESIGN_TOP).sdc
+	@cat $(SYNTH_DIR)/counts.txt
+
+$(SYNTH_DIR)/$(DESIGN_TOP).sdc: $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# Floorplan, scan swap and power grid
+LAYOUT_COMMON = flow/setup.tcl $(SYNTH_DIR)/$(DESIGN_TOP).sdc
+
+$(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Floorplan|Scan,$(PNR))
+
+$(PNR_DIR)/1_1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call layout,floorplan,)
+
+$(STAMP_DIR)/scan_swap.sum: $(PNR_DIR)/1_1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Scan,$(PNR))
+
+$(PNR_DIR)/1_2_scan.odb: $(STAMP_DIR)/scan_swap.sum
+	$(call layout,scan_swap,$(PNR_DIR)/1_1_floorplan.odb)
+
+$(STAMP_DIR)/pdn.sum: $(PNR_DIR)/1_2_scan.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Power grid,$(PNR))
+
+$(PNR_DIR)/1_3_pdn.odb: $(STAMP_DIR)/pdn.sum
+	$(call layout,pdn,$(PNR_DIR)/1_2_scan.odb)
+
+# Placement
+$(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Placement,$(PNR))
+
+$(PNR_DIR)/2_place.odb: $(STAMP_DIR)/place.sum
+	$(call layout,place,$(PNR_DIR)/1_3_pdn.odb)
+
+$(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb
+
+$(STAMP_DIR)/picture.sum: $(PNR_DIR)/2_place.def flow/picture.tcl FORCE
+	$(call stamp,Kit views,$(VIEWER))
+
+$(PNR_DIR)/place.png: $(STAMP_DIR)/picture.sum
+	$(FLOW_ENV) DEF=$(PNR_DIR)/2_place.def IMAGE=$@ $(VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }

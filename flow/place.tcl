@@ -1,0 +1,45 @@
+# Timing-driven placement with ideal clocks
+
+source flow/setup.tcl
+
+set reports $::env(PNR_DIR)/reports
+
+# Tie cells beside their loads
+foreach tie $tie_cells { repair_tie_fanout $tie }
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+if {$scan_stitch_script ne ""} { source $scan_stitch_script }
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Timing repair
+# Without it the dsp reset reaches its 16,000 flops through chains of small buffers (0.44 ns over its bound
+# after repair_design), and the FFE's partial sums miss by 0.24 ns.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -max_passes $place_repair_passes
+
+# Legal placement
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+
+# Reports at the slow corner
+report_design_area > $reports/2_place_area.txt
+report_worst_slack -max -digits 3 > $reports/2_place_slack.txt
+report_tns -max -digits 3 >> $reports/2_place_slack.txt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 1 -format end -digits 3 >> $reports/2_place_slack.txt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 3 > $reports/2_place_paths.txt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max 0 -format end -digits 3 > $reports/2_place_failing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_limits.txt

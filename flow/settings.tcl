@@ -1,0 +1,77 @@
+# Flow settings by stage
+
+# Kit views
+set kit_dir    $::env(KIT_DIR)
+set tech_lef   $kit_dir/lef/sg13g2_tech.lef
+set cell_lef   $kit_dir/lef/sg13g2_stdcell.lef
+set sram_cell  RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_lef   $kit_dir/lef/$sram_cell.lef
+set corner_libs [dict create \
+    slow [list $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
+    fast [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]]
+set setup_corner slow
+
+# Layout
+set free_test_ports {scan_en scan_mode}
+set tie_cells       {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set layout_dont_use {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_dlh* sg13g2_dll* sg13g2_fill_* sg13g2_decap_*
+}
+
+# Synthesis
+set synth_dont_use {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate4sd* sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfrbp* sg13g2_fill_* sg13g2_decap_*
+}
+set synth_clock_gate sg13g2_slgcp_1
+set synth_clock_gate_min_bits 8
+# Asynchronous inputs and the clock that synthesis times them against
+set synth_timed_async_inputs {dsp_rst_n dsp_clk cfg_rst_n cfg_clk scan_mode dsp_clk}
+set synth_effort high
+
+# Floorplan
+set site            CoreSite
+set row_height      3.78
+set site_width      0.48
+set track_pitch_x   0.48
+set track_pitch_y   0.42
+# Margins from core to die, on the site and row grids
+set core_margin_x   10.08
+set core_margin_y   11.34
+set target_utilization 0.60
+set die_aspect      1.5
+# Die width and height in um once the outline is frozen; empty while it follows the synthesized area.
+set frozen_die      {}
+set macro_halo      10.0
+set min_band_height 40.0
+set column_margin   20.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal4
+set signal_layers   Metal2-Metal5
+set clock_layers    Metal2-Metal5
+
+# Scan
+set scan_twins [dict create \
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1 \
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2 \
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1 \
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2]
+set scan_enable_port scan_en
+set clock_gate_cell  sg13g2_slgcp_1
+# Script that stitches the chains by location after global placement; empty until the chains are defined.
+set scan_stitch_script {}
+
+# Power grid
+set rail_width      0.44
+set strap_width     5.0
+set strap_pitch     100.0
+set strap_offset    20.0
+set sram_strap_width  2.0
+set sram_strap_pitch  20.0
+set sram_strap_offset 6.0
+
+# Placement
+set place_density   0.70
+set place_setup_margin  0.0
+set place_repair_passes 200
