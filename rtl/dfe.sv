@@ -60,9 +60,12 @@ module dfe (
   // Decision history
   logic history_clk;
 
+  // Every gate of the unit is also open during reset, so its flops take the reset value on a clock edge.
+  // A two-state simulator applies an asynchronous reset only at its falling edge, and a reset held from
+  // power-up has none.
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (valid_c8),
+    .enable      (valid_c8 || !rst_n),
     .test_enable (scan_en),
     .gclk        (history_clk)
   );
@@ -168,14 +171,14 @@ module dfe (
 
   clock_gate u_outer_gate (
     .clk         (clk),
-    .enable      (valid_c5 && enable_c5),
+    .enable      ((valid_c5 && enable_c5) || !rst_n),
     .test_enable (scan_en),
     .gclk        (outer_clk)
   );
 
   clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (valid_c7 && enable_c7),
+    .enable      ((valid_c7 && enable_c7) || !rst_n),
     .test_enable (scan_en),
     .gclk        (first_clk)
   );

@@ -202,16 +202,19 @@ module echo_bank #(
 
   assign period_load = step_c2 & (period_step == 6'd63);
 
+  // Every gate of the unit is also open during reset, so its flops take the reset value on a clock edge.
+  // A two-state simulator applies an asynchronous reset only at its falling edge, and a reset held from
+  // power-up has none.
   clock_gate u_collect_gate (
     .clk         (clk),
-    .enable      (step_c2),
+    .enable      (step_c2 | ~rst_n),
     .test_enable (scan_en),
     .gclk        (collect_clk)
   );
 
   clock_gate u_period_gate (
     .clk         (clk),
-    .enable      (period_load),
+    .enable      (period_load | ~rst_n),
     .test_enable (scan_en),
     .gclk        (period_clk)
   );
@@ -258,21 +261,21 @@ module echo_bank #(
 
   clock_gate u_tap_ring_gate (
     .clk         (clk),
-    .enable      (period_load),
+    .enable      (period_load | ~rst_n),
     .test_enable (scan_en),
     .gclk        (tap_ring_clk)
   );
 
   clock_gate u_tap3_gate (
     .clk         (clk),
-    .enable      (fetch_tap3),
+    .enable      (fetch_tap3 | ~rst_n),
     .test_enable (scan_en),
     .gclk        (tap3_clk)
   );
 
   clock_gate u_tap4_gate (
     .clk         (clk),
-    .enable      (fetch_tap4),
+    .enable      (fetch_tap4 | ~rst_n),
     .test_enable (scan_en),
     .gclk        (tap4_clk)
   );
@@ -310,7 +313,7 @@ module echo_bank #(
 
   clock_gate u_tap_window_gate (
     .clk         (clk),
-    .enable      (period_load | cycle_b | cycle_c),
+    .enable      (period_load | cycle_b | cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (tap_window_clk)
   );
@@ -349,7 +352,7 @@ module echo_bank #(
 
   clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (cycle_b | cycle_c),
+    .enable      (cycle_b | cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (partial_clk)
   );
@@ -422,7 +425,7 @@ module echo_bank #(
 
   clock_gate u_acc_gate (
     .clk         (clk),
-    .enable      (cycle_c),
+    .enable      (cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (acc_clk)
   );
@@ -587,7 +590,7 @@ module echo_bank #(
 
   clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (cycle_c),
+    .enable      (cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (copy_clk)
   );
@@ -613,7 +616,7 @@ module echo_bank #(
 
   clock_gate u_ring_gate (
     .clk         (clk),
-    .enable      (cycle_c & block_end),
+    .enable      ((cycle_c & block_end) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (ring_clk)
   );
@@ -638,21 +641,24 @@ module echo_bank #(
 
     clock_gate u_newest_gate (
       .clk         (clk),
-      .enable      (cycle_c),
+      .enable      (cycle_c | ~rst_n),
       .test_enable (scan_en),
       .gclk        (newest_clk)
     );
 
+    // Decoded slot writes, because a variable part-select on the left elaborates into a negative shift
     always_ff @(posedge newest_clk or negedge rst_n) begin
       if (!rst_n)
         filter_newest <= '0;
       else
-        filter_newest[2 * step_phase[4:0] +: 2] <= symbol_held;
+        for (int slot = 0; slot < 32; slot++)
+          if (step_phase[4:0] == 5'(slot))
+            filter_newest[2 * slot +: 2] <= symbol_held;
     end
   end else begin : g_fetched
     clock_gate u_newest_gate (
       .clk         (clk),
-      .enable      (fetch & (hist_slot == 2'd0)),
+      .enable      ((fetch & (hist_slot == 2'd0)) | ~rst_n),
       .test_enable (scan_en),
       .gclk        (newest_clk)
     );
@@ -675,7 +681,7 @@ module echo_bank #(
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (cycle_b | cycle_c),
+    .enable      (cycle_b | cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (window_clk)
   );
@@ -712,7 +718,7 @@ module echo_bank #(
 
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (cycle_b | cycle_c),
+    .enable      (cycle_b | cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (lane_clk)
   );
@@ -733,7 +739,7 @@ module echo_bank #(
   // Output shift register
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (cycle_c),
+    .enable      (cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (sum_clk)
   );

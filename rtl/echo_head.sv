@@ -52,9 +52,13 @@ module echo_head (
   // Symbol line
   logic line_clk;
 
+  // Every gate of the unit is also open during reset, so its flops take the reset value on a clock edge.
+  // A two-state simulator applies an asynchronous reset only at its falling edge, and a reset held from
+  // power-up has none. The gates close with the release because one more edge would load the first
+  // half's adder results into the second-half taps.
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (step_c2),
+    .enable      (step_c2 || !rst_n),
     .test_enable (scan_en),
     .gclk        (line_clk)
   );
@@ -144,14 +148,14 @@ module echo_head (
 
   clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (valid_c3 && lms_enable),
+    .enable      ((valid_c3 && lms_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (first_clk)
   );
 
   clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (valid_c4 && lms_enable),
+    .enable      ((valid_c4 && lms_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (second_clk)
   );

@@ -56,9 +56,13 @@ module ffe (
   // Sample line, shifted once per accepted strobe
   logic line_clk;
 
+  // Every gate of the unit is also open during reset, so its flops take the reset value on a clock edge.
+  // A two-state simulator applies an asynchronous reset only at its falling edge, and a reset held from
+  // power-up has none. The gates close with the release because one more edge would load the first
+  // half's adder results into the second-half taps.
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (step_c2),
+    .enable      (step_c2 || !rst_n),
     .test_enable (scan_en),
     .gclk        (line_clk)
   );
@@ -158,7 +162,7 @@ module ffe (
 
   clock_gate u_gradient_gate (
     .clk         (clk),
-    .enable      (valid_c3 || valid_c4),
+    .enable      (valid_c3 || valid_c4 || !rst_n),
     .test_enable (scan_en),
     .gclk        (gradient_clk)
   );
@@ -198,14 +202,14 @@ module ffe (
 
   clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (valid_c4 && gradient_enable),
+    .enable      ((valid_c4 && gradient_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (first_clk)
   );
 
   clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (valid_c5 && gradient_enable),
+    .enable      ((valid_c5 && gradient_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (second_clk)
   );
@@ -232,7 +236,7 @@ module ffe (
   end
 
   // The cursor starts at unity gain. Its register holds the accumulator with bit 28 inverted, so that
-  // every register of the unit resets to zero, the state a two-state simulator also starts from.
+  // every register of the unit resets to zero.
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
     localparam logic [31:0] RESET_VALUE = (k == 2) ? 32'h10000000 : 32'h0;
 

@@ -60,9 +60,12 @@ module notch (
   // Residual history
   logic history_clk;
 
+  // Every gate of the unit is also open during reset, so its flops take the reset value on a clock edge.
+  // A two-state simulator applies an asynchronous reset only at its falling edge, and a reset held from
+  // power-up has none.
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (valid_c8),
+    .enable      (valid_c8 || !rst_n),
     .test_enable (scan_en),
     .gclk        (history_clk)
   );
@@ -196,14 +199,14 @@ module notch (
 
   clock_gate u_outer_gate (
     .clk         (clk),
-    .enable      (valid_c6 && outer_enable),
+    .enable      ((valid_c6 && outer_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (outer_clk)
   );
 
   clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (valid_c7 && first_enable),
+    .enable      ((valid_c7 && first_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (first_clk)
   );

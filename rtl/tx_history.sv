@@ -83,18 +83,25 @@ module tx_history #(
   logic        flush_due;
   logic [5:0]  flush_word;
 
+  // Every gate of the unit is also open during reset, so its flops take the reset value on a clock edge.
+  // A two-state simulator applies an asynchronous reset only at its falling edge, and a reset held from
+  // power-up has none.
   clock_gate u_pack_gate (
     .clk         (clk),
-    .enable      (step_c2),
+    .enable      (step_c2 | ~rst_n),
     .test_enable (scan_en),
     .gclk        (pack_clk)
   );
 
+  // Each slot has its own decode. A variable part-select on the left elaborates into a shift by a negative
+  // amount, which simulates wrongly once the elaborated design is written out as Verilog.
   always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n)
       pack <= '0;
     else
-      pack[2 * step_count[4:0] +: 2] <= x_c2;
+      for (int slot = 0; slot < 32; slot++)
+        if (step_count[4:0] == 5'(slot))
+          pack[2 * slot +: 2] <= x_c2;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,7 +186,7 @@ module tx_history #(
 
   clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (cycle_c),
+    .enable      (cycle_c | ~rst_n),
     .test_enable (scan_en),
     .gclk        (bus_clk)
   );
