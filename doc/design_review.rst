@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work started. Each 
 below is a failure that was worked through the plan step by step, with its fix, which the
 specification and the interface document now carry. DR-01 to DR-12 come from the review of
 the architecture, and DR-13 to DR-17 from a second review of the specification. The last
-column names the testbench run or run record that shows the fix. None of them has run yet,
-so every entry is planned.
+column names the testbench run or run record that shows the fix. The testbench runs named
+there pass in the sign-off's bench check at three banks. Entries that need a layout run
+that does not exist yet are marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,8 @@ so every entry is planned.
        handshake while either reset is asserted. Pending requests are dropped, cfg_ack
        stays low for accesses that need the dsp side while it is in reset, and the control
        registers are sent again after the dsp release.
-     - ``+test=dsp_reset``, ``+test=cfg_reset``, ``+test=resets`` (planned)
+     - ``+test=dsp_reset``, ``+test=cfg_reset``, ``+test=resets``, and ``+test=dsp_reset``
+       from a random start
    * - DR-02. An error reaches the banks about 10 cycles after its strobe, which is 3 to 5
        strobes depending on the spacing. A burst followed by a gap lets e8[m+128]
        overwrite e8[m] while taps 122 to 127 of period m still need it, and the swap drifts
@@ -36,15 +38,16 @@ so every entry is planned.
      - Errors are tagged by their strobe and written at step j+6. A period of errors
        starting at m is processed in steps m+70 to m+133, and periods are phased so that the
        shadow half is complete at a block boundary.
-     - ``+test=bursts`` (planned)
+     - ``+test=bursts``, also from a random start
    * - DR-03. The history SRAM gives one read per step, but refetching five words for each
        filter window of 35 symbols takes 62 of the 64 slots at four banks and 78 at five,
        so the banks fall behind.
      - high
      - Each bank keeps rings of five words for the filter and six for the gradient. That is
        8 history reads per bank in 64 steps, 40 of the 64 slots at five banks.
-     - ``+test=bursts`` with the read schedule asserted, run record of a synthesis at
-       TAIL_BANKS = 5 (both planned)
+     - ``+test=bursts`` at three banks, with the SRAM wrapper's assertion on the history
+       macro, and synthesis at five banks in run R01. A simulation at five banks is
+       planned.
    * - DR-04. A notch predictor fed with the slicer error after its own correction forms an
        all-pole filter, e = r / (1 + W). A tone at a quarter of the symbol rate, 27.5 dB
        over the noise, fell by only 4.7 dB, against 25.7 dB with the residual taken before
@@ -52,53 +55,55 @@ so every entry is planned.
      - high
      - The notch predicts from the residual r[n], the slicer input before the notch minus
        the decision level, registered beside e8[n], and updates with e8[j] r[j-i].
-     - ``+test=tone``, model run with freeze_notch on and off (both planned)
+     - ``+test=tone``, which requires the mean square error to fall by at least 6 dB (7.8 dB
+       at three banks). A model run with freeze_notch on and off is planned.
    * - DR-05. Bank columns of fixed width keep the regions near 60% only at TAIL_BANKS = 4.
        At 3 the west column would run at 76 to 86%, and at 5 there is no place for bank 4.
      - high
      - Column widths follow each region's placed area at 60%, bank bands may reach west
        past their macros, and banks go into slots by index for 2 to 5 banks.
-     - floorplan check in CI, run record of the floorplan script at 2 and 5 banks (both
-       planned)
+     - the floorplan check on the placement of run R02, which passes at three banks (west
+       column 59.7%, bank columns 60.0% and 39.3%). A run record of the floorplan at 2 and
+       5 banks is planned.
    * - DR-06. A direct readback read after a gap of 8 cycles is followed by a strobe whose
        step reads the same macro in the next cycle. The macro is read in two consecutive
        cycles and the readback captures the filter's word.
      - medium
-     - A step whose cycle A falls in the direct read's second cycle takes precedence. The
-       direct read is dropped and the readback waits for the filter's read of the word or
-       the next idle window.
+     - The bank avoids the case altogether. A direct read is issued only when neither the
+       registered strobe nor the step pulse is high, so the cycle A of a step can never
+       follow it. The SRAM wrapper asserts that no read follows a read.
      - ``+test=registers`` with a readback pending while strobes stop and restart at each
-       cycle offset, and the SRAM wrapper's assertion (planned)
+       cycle offset, and the SRAM wrapper's assertion in every run
    * - DR-07. A freeze at step 30 of a period stops the writes, yet the half-written
        shadow goes active after 64 steps with taps 60 to 127 two periods old, and frozen
        periods keep swapping.
      - medium
      - Freeze and step size are sampled at a period's first step and held for the period.
        A frozen period writes nothing and does not swap.
-     - ``+test=freeze`` (planned)
+     - ``+test=freeze``
    * - DR-08. After a dsp reset alone the pairing offset of the FIFO depends on what the
        AFE wrapper still held. The first strobes underflow or pair a sample with a later
        symbol, which shifts the echo by taps.
      - medium
      - After the release the FIFO takes symbols and ignores strobes until it holds the
        depth set in FIFO.depth.
-     - ``+test=dsp_reset`` (planned)
+     - ``+test=dsp_reset``
    * - DR-09. Block sums stay in the lanes for only two cycles, so banks 1 and up cannot
        wait a block, and the 736 bits of a bank would have to cross 1.6 mm in two cycles.
      - medium
      - Each bank has an output shift register that sends one sum per strobe into a cascade
        ending at bank 0, one hop per strobe, and the far banks start early by their hop
        count.
-     - ``+test=workload`` at the full rate, run record of the placed timing of the cascade
-       hops (both planned)
+     - ``+test=workload`` at the full rate, and the placed timing of run R02, in which no
+       dsp_clk path fails after repair
    * - DR-10. A read captured at the end of cycle B is one cycle after the macro's sampling
        edge, which needs 5.87 + 0.35 + 0.19 = 6.41 ns before any wire or buffer.
      - medium
      - Reads are issued one step ahead and captured two edges after the macro's A_CLK edge,
        straight into the lane copies, under a two-cycle multicycle written from A_CLK. No
        macro is read in the cycle after a read.
-     - the SRAM wrapper's assertion in every run, run record of the routed timing of every
-       SRAM read path at the slow corner (both planned)
+     - the SRAM wrapper's assertion in every run, and a run record of the routed timing of
+       every SRAM read path at the slow corner (planned)
    * - DR-11. Clocking the SRAMs late on purpose makes their input hold worse (A_DIN needs
        1.04 ns at the slow corner), and every 0.5 ns of lateness adds a delay cell on about
        134 pins of each macro.
@@ -114,8 +119,8 @@ so every entry is planned.
      - The spine runs north-south on Metal4 along the east side of the west column, with
        Metal5 branches into each band, buffered there. History words are pipelined through
        the west column.
-     - run record of the clock tree with the trunk report, routed design with no overflow
-       at the walls (both planned)
+     - run record of the clock tree with the trunk report, and a routed design with no
+       overflow at the walls (both planned)
    * - DR-13. Only a lower bound was set on the FIFO depth (no underflow). A larger depth
        makes x[n] older than the newest symbol whose echo is in sample n, so the newest
        echo falls outside the canceller's taps.
@@ -123,21 +128,21 @@ so every entry is planned.
      - The depth is bounded from both sides. The pairing offset must equal the echo delay
        from pcs_tx_symbol to the ADC strobe at the ports, with the elastic buffer at its
        start fill, and the FIFO must not run empty or overflow.
-     - ``+test=fifo`` for priming, underflow and overflow (planned). The echo delay itself
-       is measured at chip level.
+     - ``+test=fifo`` for priming, underflow and overflow. The echo delay itself is
+       measured at chip level.
    * - DR-14. A reset of one domain that reaches the other domain's running logic
        asynchronously can leave a control register holding a mixture of old and new bits.
      - high
      - Each domain takes the other's reset only through a two-flop synchronizer, as a
        synchronous clear of its own half of each handshake. Held data is not reset, and the
        control registers are sent again after either reset.
-     - ``+test=resets``, the sign-off crossing check (both planned)
+     - ``+test=resets``, and the sign-off crossing check (planned)
    * - DR-15. A dsp reset during a register access can hang the port, because the
        acknowledge would have to come from a side that no longer knows the request.
      - high
      - The cfg side keeps the access until it is acknowledged and issues it again once
        both halves are out of reset and the dsp side is ready.
-     - ``+test=dsp_reset``, ``+test=resets`` (planned)
+     - ``+test=dsp_reset``, ``+test=resets``
    * - DR-16. Taps are processed oldest first, so the last coefficient word of an LMS
        period, which holds the bank's newest taps, is written in the swap step after its half
        has become active. Sent to the shadow half of that moment, it lands in the next
@@ -146,7 +151,7 @@ so every entry is planned.
      - Each period's destination half is fixed at its first processing step, and its late
        write goes there too. The filter reads that word last in the block.
      - ``+test=workload`` and ``+test=bursts``, with every tail coefficient read back and
-       compared with the model at the end (planned)
+       compared with the model at the end
    * - DR-17. After a dsp reset, strobes or symbols taken before the SRAM clear and the
        resend of the control registers have finished would meet stale SRAM contents or
        default control values.
@@ -154,7 +159,7 @@ so every entry is planned.
      - Nothing is accepted until the block is ready, which needs the clear to be done and a
        control bundle received since the release.
      - ``+test=dsp_reset`` with symbols and strobes during the clear and an access in the
-       first cycle after the reset (planned)
+       first cycle after the reset
 
 The first review left some detail to the design, which the specification and the interface
 document now settle: operand widths, the register map, the AGC loop, the reset lengths and

@@ -3,7 +3,7 @@ Grenadier-RXDSP chip integration
 =================================
 
 Grenadier-RXDSP is delivered to the PHY top as a hard block, ``rxdsp``, with
-TAIL_BANKS = 4. It sits between the AFE wrapper on its west side and the PCS on its east
+TAIL_BANKS = 3. It sits between the AFE wrapper on its west side and the PCS on its east
 side, with the register port and the clocks on its north edge. The block uses every layer
 from Metal1 to TopMetal2 (signals up to Metal5, power on TopMetal1 and TopMetal2), so the
 top routes around it and not over it. Figures that need a routed run are marked "to be
@@ -26,7 +26,7 @@ test           north     scan controller        16 ns in and out, shift mode    
 ============== ========= ====================== ================================ ==============
 
 Inputs are timed with an sg13g2_buf_4 driver. The AFE pins sit at mid-height on the west
-edge and the PCS pins in the southern half of the east edge. Exact pin positions are to be
+edge and the PCS pins at mid-height on the east edge. Exact pin positions are to be
 measured from the routed block.
 
 Clocks and resets
@@ -65,18 +65,22 @@ Static drops add up over the levels of the hierarchy, so the chip's budget is sh
 between them. This block's share is 2% of 1.2 V (24 mV) per rail, counted from the straps'
 ends to the cells' rails. The drop of the top's grid up to the straps' ends belongs to the
 top's share and comes in addition. The specification estimates the block's power at
-180 mW at the typical corner and the full rate, and its drop at 10.9 mV per rail.
+157 mW at the typical corner and the full rate, and its drop at 9.6 mV per rail.
 
-=============================== ====================
+=============================== ==================================================
 Figure                          Value
-=============================== ====================
-die size                        to be measured
+=============================== ==================================================
+die size                        2562.84 x 1708.56 um, from the floorplan run
+cell count                      110,482 after synthesis, before placement repair
+SRAM macros                     7
 power at the workload           to be measured
 static drop, VDD and VSS        to be measured
 clock insertion delay           to be measured
-cell count                      to be measured
 scan chain lengths              to be measured
-=============================== ====================
+=============================== ==================================================
+
+The die size follows from the placed area and is frozen with the outline, so it can still
+change before hand-off.
 
 Hand-off views
 ==============

@@ -261,6 +261,10 @@ the span loses as many taps at its far end. The lower bound keeps the FIFO from 
 empty, and the last bound keeps it from overflowing. The right setting is depth = L, and
 the AFE path must be built so that L >= J + 1.
 
+Note that a symbol that arrives at the port together with strobe n cannot yet be popped by
+strobe n+1 two cycles later. At the full rate and a depth of 0 or 1 the FIFO therefore runs
+empty unless the PCS keeps two symbols ahead of the strobes.
+
 For example, if the echo of a symbol first shows in the sample strobed 6 symbol periods
 after the symbol was at the PCS port, and the elastic buffer can swing by 2 symbols either
 way, the depth must be 6. A depth of 8 would leave the echo of the two newest symbols
@@ -295,11 +299,17 @@ followed by a write to address B.
    cfg_rdata    0     0     D(A)    0     0     0     0
 
 A read of a coefficient address in the map below is answered by the dsp side and is
-acknowledged when its data is back. A read of the FFE, DFE, notch or head is acknowledged
-within 16 cfg_clk cycles. A tail bank captures the requested word when its filter reads it,
-within 32 accepted strobes, or by a direct read once no strobe has come for 8 dsp_clk
-cycles. The acknowledge follows within 16 cfg_clk cycles of the capture. While the dsp side
-is not ready, coefficient reads wait (see "Resets").
+acknowledged when its data is back. A tail bank captures the requested word when its filter
+reads it, within 32 accepted strobes, or by a direct read once no strobe has come for 8
+dsp_clk cycles. While the dsp side is not ready, coefficient reads wait (see "Resets").
+
+=========================================== =================================================
+Access                                      Acknowledged, counted from the request
+=========================================== =================================================
+FFE, DFE, notch or head coefficient         within 16 cfg_clk cycles (9 in simulation)
+tail coefficient, strobes stopped           within 18 cfg_clk cycles
+tail coefficient, strobes running           within 16 cfg_clk cycles of the bank's capture
+=========================================== =================================================
 
 Register map
 ------------
@@ -316,8 +326,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x5244_0401
-     - [31:16] 0x5244, [15:8] TAIL_BANKS, [7:0] 0x01 (the reset value is for 4 banks)
+     - 0x5244_0301
+     - [31:16] 0x5244, [15:8] TAIL_BANKS, [7:0] 0x01 (the reset value is for the default of
+       3 banks)
    * - 0x004
      - CONTROL
      - RW
@@ -400,17 +411,21 @@ STATUS    9                  0          primed, a level
 ========= ================== ========== ====================================================
 
 Writing 1 to a sticky bit clears it. An event in the same cycle as the write that clears
-its bit leaves the bit set. ready and primed are synchronized copies of the dsp side's
-levels and lag them by up to three cfg_clk cycles.
+its bit leaves the bit set. Events that come closer than 8 dsp_clk cycles are merged on their
+way to the cfg side, which makes no difference to the sticky bits. ready and
+primed are synchronized copies of the dsp side's levels and lag them by up to three cfg_clk
+cycles. After a cfg reset ends they read 0 for up to about three cfg_clk cycles, until the
+synchronizers have refilled.
 
 When control values take effect
 -------------------------------
 
 After every write to CONTROL, STEP, AGC or FIFO the cfg side sends the whole control bundle
-to the dsp side by a handshake. Writes made while a send is in flight are gathered into one
-later send, so the dsp side ends with the last value written. While the dsp side is ready, it
-holds a written value no later than 40 cfg_clk cycles after the write's acknowledge. Each
-field is then sampled at its own point.
+to the dsp side by a handshake. The bundle is 36 bits wide and holds the six freeze bits,
+the four step sizes, the AGC target and the FIFO depth. Writes made while a send is in
+flight are gathered into one later send, so the dsp side ends with the last value written.
+While the dsp side is ready, it holds a written value no later than 40 cfg_clk cycles after
+the write's acknowledge. Each field is then sampled at its own point.
 
 =========================================== ====================================================
 Fields                                      Value used
@@ -443,8 +458,9 @@ Start-up
 --------
 
 After dsp_rst_n rises the dsp side leaves reset two dsp_clk cycles later and clears its
-nine SRAMs with 64 writes each, in parallel. The cfg side sends the whole control bundle
-after its own reset is released and again after it sees the dsp reset released. The block
+SRAMs (seven at three banks) with 64 writes each, in parallel. The cfg side sends the
+whole control bundle after its own reset is released and again after it sees the dsp reset
+released. The block
 is ready when the clear is done and a control bundle has been received since the dsp
 release. STATUS.ready reads 1 no later than 32 cfg_clk cycles after the later of the two
 resets is released. From ready the FIFO takes symbols, and once it is primed strobes are
@@ -513,8 +529,8 @@ A reset of one domain alone
 A reset of either domain, on its own or with the other, sets no STATUS bit.
 
 A request held at the register port while cfg_rst_n is low, or in the cycles before the cfg
-synchronizer releases, is taken once the cfg domain is out of reset and acknowledged as
-usual. A strobe or symbol in the first cycle after dsp_rst_n rises is ignored, since the
+synchronizer releases, is taken as a new access once the cfg domain is out of reset and
+acknowledged as usual. A strobe or symbol in the first cycle after dsp_rst_n rises is ignored, since the
 block is not ready. Both resets together give the power-up state.
 
 
@@ -533,11 +549,11 @@ Requests that meet
    * - readback of an FFE, DFE, notch or head coefficient in the cycle its update commits
      - the order is free, the read returns the value before or after that update. With the
        strobes stopped the read is exact.
-   * - strobe in the cycle after a direct tail readback read, or so that its step's cycle A
-       falls in that read's second cycle
-     - the strobe is accepted and processed as usual. The direct read is dropped and the
-       readback completes from the filter's read of the word, within 32 accepted strobes,
-       or from the next idle window. It returns the requested coefficient.
+   * - strobe just after a direct tail readback read
+     - cannot meet the read. A bank issues a direct read only in a cycle in which neither
+       the registered strobe nor the step pulse is high, so the cycle A of a step can never
+       follow it. The strobe is processed as usual and the read returns the requested
+       coefficient.
    * - write to CONTROL or STEP and a tail LMS period
      - the period uses the values held at its first processing step for the whole period. A
        value that arrives in that step may or may not count for it (the order is free), and
@@ -568,6 +584,9 @@ Requests that meet
      - cfg_ack stays low until the dsp side is ready, then the read completes
    * - dsp reset during a coefficient read
      - the read is issued again once the dsp side is ready and completes
+   * - dsp reset just after the dsp side has answered a coefficient read
+     - the read can still be acknowledged, with correct data, up to about two cfg_clk
+       cycles into the reset
    * - any access while the cfg domain is in reset
      - not taken, cfg_ack stays 0
    * - strobes and symbols while the dsp domain is in reset

@@ -8,7 +8,8 @@ equalizes the channel, removes narrowband pickup from the harness and slices one
 decision. The line runs at 66.67 MBd. The block runs on dsp_clk at 156.25 MHz (6.4 ns) and
 accepts a symbol every second cycle, which is 78.125 MSym/s and leaves headroom for the
 elastic buffer in the AFE wrapper. It is implemented flat as one level (top module
-``rxdsp``) on IHP SG13G2, with about 108,000 cells and nine 64 x 64 SRAMs.
+``rxdsp``) on IHP SG13G2. With the default of three tail banks it has about 110,000 cells
+and seven 64 x 64 SRAMs.
 
 The ports, the registers, the register protocol, the resets and the outcome of requests
 that meet on one resource are specified in the Grenadier-RXDSP interface document. This
@@ -31,10 +32,23 @@ Data flow
                                      (one error updates the FFE, DFE, notch, head and tail)
 
 The echo canceller has 32 + 128 x TAIL_BANKS taps. The first 32 (the head) sit in flops.
-The rest form the tail, TAIL_BANKS banks of 128 taps each (the sizing parameter, planned 4,
-range 2 to 5, so 288 to 672 taps in all). A tail bank keeps its
-coefficients and LMS accumulators in SRAM and filters a block of 32 symbols ahead of time.
-Throughput does not depend on TAIL_BANKS.
+The rest form the tail, TAIL_BANKS banks of 128 taps each. TAIL_BANKS is the sizing
+parameter, with a range of 2 to 5 (288 to 672 taps) and a default of 3 (416 taps). A tail
+bank keeps its coefficients and LMS accumulators in SRAM and filters a block of 32 symbols
+ahead of time. Throughput does not depend on TAIL_BANKS.
+
+The block was planned at about 108,000 cells. The first synthesis (run R01) gave the counts
+below, and three banks is the value nearest the plan. Each bank adds about 23,400 cells and
+two SRAMs, and the history SRAM comes once.
+
+=========== ========== ====== ======================================
+TAIL_BANKS  Echo taps  SRAMs  Cells after synthesis (run R01)
+=========== ========== ====== ======================================
+2           288        5      87,061
+3           416        7      110,482
+4           544        9      134,192
+5           672        11     157,132
+=========== ========== ====== ======================================
 
 A PAM3 symbol is coded in two bits as a two's complement number (01 is +1, 00 is 0, 11 is
 -1). The same code is used for pcs_tx_symbol, pcs_rx_decision and the internal symbols.
@@ -252,7 +266,7 @@ Symbols
 A block of bank b spans x[n-159-128b] to x[n-1-128b], which is five history words, and an
 LMS period spans six. Each bank keeps rings of five words for the filter and six for the
 gradient, so it reads one new history word per block and two per period. That is 8 history
-reads per bank in 64 steps, 32 of the 64 read slots at four banks and 40 at five. The
+reads per bank in 64 steps, 24 of the 64 read slots at three banks and 40 at five. The
 newest symbols, not yet in the SRAM, come from the history's flops. The history logic
 sends each bank its words over a narrow pipelined path through the west column.
 
@@ -352,9 +366,11 @@ Readback
 Reading a tail coefficient takes no SRAM cycle of its own. The bank captures the requested
 word when the filter reads it, which happens once in every 32 steps, and returns the active
 half's value. When no strobe has come for 8 cycles, the bank reads the word directly
-instead. A step whose cycle A would fall in the direct read's second cycle takes
-precedence. The direct read is then dropped and the readback waits for the filter's read of
-the word or the next idle window.
+instead. The direct read is issued only in a cycle in which neither the registered strobe
+(``strobe_c1``) nor the step pulse (``step_c2``) is high, so the cycle A of a step can never
+follow it. A strobe that
+arrives later starts its step as usual, and the macro is never read in two consecutive
+cycles.
 
 SRAM read timing
 ----------------
@@ -479,32 +495,51 @@ derate. Decisions and transmit symbols cross the roughly 2 mm between the slicer
 the east edge in two registered hops each, so each hop covers about 1 mm in a cycle. In
 scan shift each port has 16 ns of the 40 ns period outside.
 
+Placed timing
+-------------
+
+After placement and timing repair (run R02), dsp_clk meets setup at the slow corner with the
+aging derates and the uncertainty above. WNS is +0.359 ns and TNS is 0. The clocks are still
+ideal, so hold is judged only once the clock tree exists. Before repair two groups of paths
+failed.
+
+============================================================ =================
+Path before repair                                           Worst slack (ns)
+============================================================ =================
+dsp reset recovery at 16,000 flops, through small buffers    -0.441
+FFE partial sums                                             -0.238
+============================================================ =================
+
 
 Floorplan
 =========
 
-The die is a rectangle with an aspect ratio of 1.5:1, long east-west, and its size is fixed
-at RTL freeze from the placed area at 60% utilization, counted as standard cells plus
-macros over the core. The kit's macro is 784.48 x 64.36 um (0.050 mm2), so the nine macros
-take 0.454 mm2. With 1.9 mm2 of logic the core is (1.9 + 0.454) / 0.6 = 3.92 mm2, and the
-die is about 2.43 x 1.62 mm. The plan must not depend on the exact figure, so no row of the
-floorplan holds more than two macros side by side (1.57 mm of the 1.84 mm east of the west
-column).
+The die is a rectangle with an aspect ratio of 1.5:1, long east-west. Its size follows from
+the placed area at 60% utilization, counted as standard cells plus macros over the core, and
+is frozen with the outline. The floorplan script counts every flop at the size of the scan
+flop that replaces it. The kit's macro is 784.48 x 64.36 um (0.050 mm2), so the seven macros
+at three banks take 0.353 mm2. The script starts from the core area at 60% and then adds
+rows until the west column also fits at 60%. No row of the floorplan holds more than two
+macros side by side (1.57 mm of the 1.92 mm east of the west column), so the plan does not
+depend on the exact die size.
+
+The floorplan run at three banks gave a die of 2562.84 x 1708.56 um and a core of
+2542.56 x 1685.88 um (4.29 mm2).
 
 ::
 
     north: cfg, scan, clock and reset pins over the west column only
-    +-------------------+-----------------------+---------------------+
-    | cfg_regs, cfg_cdc | C1 (pins down)        | C3 (pins down)      |
-    | AGC               | bank 1 logic          | bank 3 logic        |
-    | FFE               | A1 (pins up)          |                     |
-    | slicer loop       | history logic         | A3 (pins up)        |
-    | DFE, notch        | H (pins up)           | A2 (pins down)      |  east:
-    | echo head, FIFO   | A0 (pins down)        |                     |  PCS pins in
-    | tail combiner     | bank 0 logic          | bank 2 logic        |  bank 2's band
-    | LMS engine root   | C0 (pins up)          | C2 (pins up)        |
-    +-------------------+-----------------------+---------------------+
-    |<---- 587 um ----->|<------- 959 um ------>|<------ 880 um ----->|    height 1617 um
+    +-------------------+-----------------------+-------------------+
+    | cfg_regs, cfg_cdc | C1 (pins down)        | A2 (pins down)    |
+    | AGC               | bank 1 logic          |                   |
+    | FFE               | A1 (pins up)          |                   |
+    | slicer loop       | history logic         |                   |
+    | DFE, notch        | H (pins up)           | bank 2 logic      |  east:
+    | echo head, FIFO   | A0 (pins down)        |                   |  PCS pins at
+    | tail combiner     | bank 0 logic          |                   |  mid-height
+    | LMS engine root   | C0 (pins up)          | C2 (pins up)      |
+    +-------------------+-----------------------+-------------------+
+    |<---- 620 um ----->|<------ 1118 um ------>|<---- 804 um ----->|    core height 1686 um
     west: AFE pins at mid-height, next to the FFE and the slicer loop
 
 C is a bank's coefficient SRAM, A its accumulator SRAM and H the history SRAM. Each bank's
@@ -512,50 +547,57 @@ logic lies between its two macros, which face it. The filter array sits by C and
 gradient array by A. A macro has its signal pins on its bottom edge in R0 (pins down) and on
 its top edge in MX (pins up). Its supply pins run north-south on Metal4, so the macros are
 placed R0 or MX only. The floorplan script finds them by instance name and places banks by
-index into slots (columns of two banks east of the west column), so it serves TAIL_BANKS
-from 2 to 5. Bank 0, the one with no look-ahead to
-spare, is next to the west column and the combiner.
+index into slots (columns of two banks east of the west column, even banks in the south band
+and odd banks in the north band), so it serves TAIL_BANKS from 2 to 5. Bank 0, the one with
+no look-ahead to spare, is next to the west column and the combiner. At three banks, bank 2
+is alone in the east column and spans it between its coefficient SRAM on the south edge and
+its accumulator SRAM on the north edge. A fourth bank would take the north band of that
+column, and a fifth bank a column of its own.
 
 Metal4 is obstructed over the whole macro and Metal5 runs east-west, so no signal crosses a
-macro north-south. The walls along the center line split the bank columns into bands that
-connect only through the west column and the channel between the two bank columns. The
-history band between H and A1 reaches the banks through the west column. Everything that
-crosses (history words, the error broadcast, sums, readback and decisions) runs east-west on
-Metal3 and Metal5 in the bands, pipelined.
+macro north-south. In a column of two banks the walls near the center line split the column
+into bands that connect only through the west column and the channel between the bank
+columns. The history band between H and A1 reaches the banks through the west column.
+Everything that crosses (history words, the error broadcast, sums, readback and decisions)
+runs east-west on Metal3 and Metal5 in the bands, pipelined.
 
 Area by region
 --------------
 
-Column widths follow from each region's placed area at 60%. The west column is sized
-from its logic, and each bank column is at least one macro wide, with the macros flush east
-and the bank bands reaching west past them where the area asks. The cell counts below are
-our estimates, scaled to the 1.9 mm2 of logic (17.6 um2 a cell on average), and will be
-replaced by the first synthesis figures. The hold cells on the macro inputs, about two delay
-cells a pin, are counted in the banks.
+Column widths follow from each region's placed area at 60%. Each bank column is at least one
+macro wide plus a 20 um channel, with the macros flush east and the bank bands reaching west
+past them where the area asks. The west column takes the rest of the core width. The areas
+below are those of the floorplan run on the netlist of the first synthesis at three banks,
+with every flop counted as a scan flop. The hold cells on the macro inputs come with the
+clock tree and are not included.
 
-======================= =================== ============= ============ ============ ========== =========
-Region                  Contents            Cells         Logic mm2    Macros mm2   At 60%     Width
-                                            (estimate)    (estimate)                mm2        um
-======================= =================== ============= ============ ============ ========== =========
-West column             all units but the   32,300        0.57         0            0.95       587
-                        banks and history
-West bank column        banks 0 and 1,      38,500        0.68         0.252        1.55       959
-                        history
-East bank column        banks 2 and 3       37,000        0.65         0.202        1.42       880
-Total                                       107,800       1.90         0.454        3.92       2,426
-======================= =================== ============= ============ ============ ========== =========
+================== ========================= ========== =========== ========== ============
+Region             Contents                  Cells mm2  Macros mm2  Width um   Utilization
+================== ========================= ========== =========== ========== ============
+West column        all units but the banks   0.62       0           619.68     59.7%
+                   and the history
+West bank column   banks 0 and 1, history    0.88       0.252       1118.40    60.0%
+East bank column   bank 2                    0.43       0.101       804.48     39.3%
+Core                                         1.93       0.353       2542.56    53.4%
+================== ========================= ========== =========== ========== ============
 
-Each bank is estimated at 18,500 cells and the history logic at 1,500. In the west bank
-column the bands are then about 742 um tall for each bank and 134 um for the history.
+The bands are 669 um tall for bank 0, 41 um for the history and 654 um for bank 1, and bank
+2's band is 1557 um tall. After placement and timing repair the whole core is 56.4%
+utilized.
+
+The overall starting utilization is below the 60% target because of the east column. It
+holds bank 2 alone but cannot be narrower than one macro, so it is only 39.3% full, and the
+outline must still grow until the west column fits at 60%. This is open and will be
+settled when the outline is frozen.
 
 Pins
 ----
 
 The block has 149 signal pins. The 26 AFE pins sit at mid-height on the west edge, next to
-the FFE and the slicer loop. The 6 PCS pins sit on the east edge in bank 2's band. The 79
-register port pins, 34 test pins and 4 clock and reset pins are on the north edge over the
-west column, since the macros sit flush with the north edge further east. At the minimum
-Metal2 pitch of 0.48 um the 117 north pins need 56 um of the west column's 587 um.
+the FFE and the slicer loop. The 6 PCS pins sit at mid-height on the east edge, beside bank
+2. The 79 register port pins, 34 test pins and 4 clock and reset pins are on the north edge
+over the west column, since the macros sit flush with the north edge further east. At the
+minimum Metal2 pitch of 0.48 um the 117 north pins need 56 um of the west column's 620 um.
 
 
 Power grid
@@ -570,24 +612,25 @@ Power estimate
 --------------
 
 We estimate the power at the typical corner (1.2 V) for the full rate of one strobe every
-two cycles, which gives 78.125 M steps a second. The SRAM figure is the macro datasheet's
-56.8 pJ an access. These are estimates until the power run on the workload exists.
+two cycles, which gives 78.125 M steps a second, with three banks and the register and cell
+counts of the first synthesis (run R01). The SRAM figure is the macro datasheet's 56.8 pJ an
+access. These are estimates until the power run on the workload exists.
 
 =============================== ================================================ ============
 Part                            Basis                                            mW
 =============================== ================================================ ============
-coefficient SRAMs, 4            1.5 accesses a step                              26.6
-accumulator SRAMs, 4            2 accesses a step                                35.5
+coefficient SRAMs, 3            1.5 accesses a step                              20.0
+accumulator SRAMs, 3            2 accesses a step                                26.6
 history SRAM                    about 0.53 accesses a step                       2.4
-flop clock pins                 20,000 flops, 60% enabled, 26 fJ a cycle         49
+flop clock pins                 16,330 flops, 60% enabled, 26 fJ a cycle         40
 clock tree                      buffers and wires                                20
-combinational logic             88,000 cells, 0.15 toggles a cycle, 18 fJ        37
-flop outputs                    0.1 toggles a cycle, 30 fJ                       9
-total                                                                            180
+combinational logic             94,000 cells, 0.15 toggles a cycle, 18 fJ        40
+flop outputs                    0.1 toggles a cycle, 30 fJ                       8
+total                                                                            157
 =============================== ================================================ ============
 
-That is 150 mA per rail over 3.92 mm2, or J = 38 nA/um2 on average. We size the grid for
-1.25 J to cover the denser bank regions.
+That is 131 mA per rail over the 4.29 mm2 core, or J = 30 nA/um2 on average. We size the
+grid for 1.25 J to cover the denser bank regions.
 
 Straps and drop
 ---------------
@@ -606,33 +649,33 @@ resistance per unit length.
    :widths: 30 55 15
 
    * - Segment
-     - Arithmetic, with 1.25 J = 4.78e-8 A/um2
+     - Arithmetic, with 1.25 J = 3.79e-8 A/um2
      - Drop (mV)
-   * - TopMetal2 strap, 2426 um between its fed ends
-     - 4.78e-8 x 100 x (0.0145 / 5) x 2426^2 / 8
-     - 10.20
+   * - TopMetal2 strap, 2563 um between its fed ends
+     - 3.79e-8 x 100 x (0.0145 / 5) x 2563^2 / 8
+     - 9.03
    * - TopVia2 at a crossing, 4 cuts
-     - (4.78e-8 x 100 x 100) x 2.2 / 4
-     - 0.26
+     - (3.79e-8 x 100 x 100) x 2.2 / 4
+     - 0.21
    * - TopMetal1 strap, 100 um between TopMetal2 straps
-     - 4.78e-8 x 100 x (0.021 / 5) x 100^2 / 8
-     - 0.03
+     - 3.79e-8 x 100 x (0.021 / 5) x 100^2 / 8
+     - 0.02
    * - via stack Metal1 to TopMetal1, 12 cuts a level and 6 TopVia1 cuts
-     - (4.78e-8 x 7.56 x 100) x (4 x 20 / 12 + 4.0 / 6)
-     - 0.26
+     - (3.79e-8 x 7.56 x 100) x (4 x 20 / 12 + 4.0 / 6)
+     - 0.21
    * - Metal1 rail, 100 um between stacks
-     - 4.78e-8 x 7.56 x (0.135 / 0.44) x 100^2 / 8
-     - 0.14
+     - 3.79e-8 x 7.56 x (0.135 / 0.44) x 100^2 / 8
+     - 0.11
    * - total per rail
      -
-     - 10.9
+     - 9.6
 
-The total is 0.9% of 1.2 V, so the grid holds the 24 mV limit for up to 2.2 times the
+The total is 0.8% of 1.2 V, so the grid holds the 24 mV limit for up to 2.5 times the
 estimated power. Nearly all of the drop is along the TopMetal2 straps. Fed at one end only,
-the same straps would drop over 40 mV, so the chip must connect both ends. Fed over the whole
+the same straps would drop over 36 mV, so the chip must connect both ends. Fed over the whole
 length of each strap, as a check without named sources does, the drop is under 1 mV and
-shows little. Each strap carries at most 5.8 mA at its ends, against the 80 mA that
-TopMetal2's 16 mA/um allows at 5 um, and each via stack carries 36 uA.
+shows little. Each strap carries at most 4.9 mA at its ends, against the 80 mA that
+TopMetal2's 16 mA/um allows at 5 um, and each via stack carries 29 uA.
 
 Each SRAM draws up to 7.4 mA (the accumulator macro). Its VDD! pins cover the lower 38.8 um
 of the macro, its VDDARRAY! pins the upper 18.9 um and its VSS! pins the full height. We run
@@ -650,13 +693,13 @@ root down to the last buffer above the leaf nets, runs on Metal4 and Metal5 with
 non-default rule of twice the minimum width (0.40 um against 0.20 um), for electromigration
 and aging margin. It is a north-south spine on Metal4 along the east side of the west
 column, with east-west branches on Metal5 into each band (bank 0, history, bank 1, and on
-across the channel to banks 2 and 3), buffered inside the bands. A second spine in the
+across the channel to bank 2), buffered inside the bands. A second spine in the
 channel between the bank columns is added if its width allows. The spine cannot run over the
 macro walls, where Metal4 is blocked and no buffer can be placed.
 
 Leaf nets, below the last trunk buffer, route on Metal2 and Metal3, and the clock gates sit
 at the leaf level. The kit's Liberty limits the fanout of all cells to 8, clock cells included,
-so the estimated 20,000 flops need about 2,500 leaf nets and four levels of buffers above
+so the 16,330 flops need about 2,050 leaf nets and four levels of buffers above
 them. The port registers hang near the mean clock arrival, since the port budgets count from it.
 
 The SRAM clock pins hang on the register tree and are clocked on time or slightly early,
@@ -670,33 +713,71 @@ Verification
 ============
 
 The reference model in ``model/`` computes the numerics above, bit for bit, and writes the
-test vectors. The self-checking top-level testbench is written from this specification and
-the interface document. It compares every decision, slicer error and gain with the vectors
-and the coefficient readback at the end of each run. Its runs are selected by plusarg.
+test vectors for three banks. The self-checking top-level testbench is written from this
+specification and the interface document. It compares every decision, slicer error and gain
+with the vectors and the coefficient readback at the end of each run. Its runs are selected
+by plusarg.
 
-==================== ====================================================================
-Run                  What it shows
-==================== ====================================================================
-``+test=workload``   one strobe every two cycles, throughput, latency, activity for power
-``+test=bursts``     irregular strobes, bursts and gaps at the minimum spacing across tail
-                     period and block boundaries
-``+test=dsp_reset``  dsp reset alone in mid-traffic with a write and a readback pending,
-                     then a replay from symbol 0, and an access in the first cycle after
-``+test=cfg_reset``  cfg reset alone in mid-traffic, decisions go on, and an access in
-                     the first cycle after
-``+test=resets``     both resets at their minimum length, alone and together, asserted in
-                     each cycle of a register transfer, from a random start state
-``+test=registers``  every register, write-one-to-clear, unmapped addresses, readback of each
-                     coefficient class, a tail readback across a swap, a readback while
-                     strobes stop and restart at each cycle offset
-``+test=freeze``     freeze, unfreeze and step-size changes at several steps of a tail
-                     period
-``+test=fifo``       underflow, overflow, the illegal symbol and strobes one cycle apart
-``+test=tone``       narrowband tone, error power falling with the notch
-==================== ====================================================================
+==================================== ====================================================
+Run                                  What it shows
+==================================== ====================================================
+``+test=workload``                   one strobe every two cycles, throughput, latency,
+                                     activity for power
+``+test=bursts``                     irregular strobes, bursts and gaps at the minimum
+                                     spacing across tail period and block boundaries
+``+test=dsp_reset``                  dsp reset alone in mid-traffic with a write and a
+                                     readback pending, then a replay from symbol 0, and
+                                     an access in the first cycle after
+``+test=cfg_reset``                  cfg reset alone in mid-traffic, decisions go on, and
+                                     an access in the first cycle after
+``+test=resets``                     both resets at their minimum length, alone and
+                                     together, asserted in each cycle of a register
+                                     transfer, from a random start state (seed 1)
+``+test=registers``                  every register, write-one-to-clear, unmapped
+                                     addresses, readback of each coefficient class, a
+                                     tail readback across a swap, a readback while
+                                     strobes stop and restart at each cycle offset
+``+test=freeze``                     freeze, unfreeze and step-size changes at several
+                                     steps of a tail period
+``+test=fifo``                       underflow, overflow, the illegal symbol and strobes
+                                     one cycle apart
+``+test=tone``                       narrowband tone, mean square error of the last 500
+                                     symbols at least 6 dB below that of the first 500
+``+test=bursts``, random start       as above, from a random start state (seed 7)
+``+test=dsp_reset``, random start    as above, from a random start state (seed 19)
+==================================== ====================================================
 
 Every run checks the cfg protocol, that no output is unknown after reset, and that valid
-pulses come only for accepted strobes. Short scripts of ours add a scan shift simulation through
-all chains, a short four-state simulation in which no control output is unknown after
-reset, the trunk report, a check of the derates in the constraints, and a check of the
-placed design against this floorplan.
+pulses come only for accepted strobes. All eleven runs pass in the sign-off's bench check.
+
+=================================== ==========================================
+Result                              Value
+=================================== ==========================================
+strobe to decision                  11 cycles, minimum and maximum
+throughput                          2.0 cycles per symbol
+tone, mean square error             988 to 162 (7.8 dB) at three banks
+=================================== ==========================================
+
+With the vectors generated for four banks the tone case goes from 988 to 178 (7.4 dB) in
+the model.
+
+Two scripts of our own add checks. The derate check passes on the synthesized netlist, and
+the floorplan check passes on the placement of run R02, which leaves the scan chains
+unjudged until they are stitched. A scan shift simulation through all
+chains, a short four-state simulation in which no control output is unknown after reset,
+and the trunk report are planned.
+
+Known weaknesses
+----------------
+
+The testbench does not yet catch every mutant in the sign-off's mutation check. The score
+of the last sign-off run is given in the README.
+
+The random start states are run in RTL simulation only. In a two-state gate-level
+simulation the clock gates that synthesis infers stay closed during a reset that
+is held from power-up, so the registers behind them keep their random start values. The
+RTL's own clock gates are held open during reset and do not have this problem. A fix, in
+synthesis or in the RTL, is still open.
+
+No clock tree, routing or sign-off run exists yet, so hold, routed timing, power, IR drop
+and the physical checks have not been measured.
