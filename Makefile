@@ -37,3 +37,25 @@ signoff-early: $(PNR_DIR)/2_place.def
 
 signoff:
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full
+
+# Own checks
+.PHONY: check-floorplan check-derates
+
+check-floorplan: $(PNR_DIR)/2_place.def
+	DEF=$(PNR_DIR)/2_place.def TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "FAIL|PASS|not judged" $(BUILD_DIR)/check_floorplan.log; exit $$status
+
+check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
+	NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v KIT_DIR=$(KIT_DIR) \
+	  sta -no_init -exit scripts/check_derates.tcl > $(BUILD_DIR)/check_derates.log 2>&1; \
+	  status=$$?; tail -12 $(BUILD_DIR)/check_derates.log; exit $$status
+
+# Continuous integration, the README's test command
+ci: check-model check-cases bench signoff-ci place check-floorplan signoff-early equiv check-derates
+	@echo "ci: every step passed"
+
+# Small layout picture for the README and the run records (committed)
+runs/place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
+	DEF=$(PNR_DIR)/2_place.def IMAGE=$@ IMAGE_WIDTH=720 KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
+	  > $(BUILD_DIR)/picture_small.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_small.log; exit 1; }

@@ -5,4 +5,4 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(DEF)
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2000}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
