@@ -121,11 +121,13 @@ while 1 {
     set core_height [expr {$core_uy - $core_ly}]
     set widths {}
     foreach column $columns {
-        set width [expr {max($sram_width + $column_margin, [dict get $column area] / $target_utilization / $core_height)}]
+        set width [expr {[dict get $column area] / $target_utilization / $core_height}]
+        set width [expr {max($sram_width + $column_margin, $width)}]
         lappend widths [expr {ceil($width / $site_width) * $site_width}]
     }
     set west_width [expr {$core_width - [tcl::mathop::+ {*}$widths]}]
-    if {[llength $frozen_die] == 2 || $west_width * $core_height * $target_utilization >= [dict get $cell_area west]} break
+    set west_room [expr {$west_width * $core_height * $target_utilization}]
+    if {[llength $frozen_die] == 2 || $west_room >= [dict get $cell_area west]} break
     set die_uy [expr {$die_uy + $row_height}]
 }
 initialize_floorplan -site $site -die_area [list 0 0 $die_ux $die_uy] \

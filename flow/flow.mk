@@ -35,7 +35,8 @@ LAYOUT_SETTINGS   = Kit views|Layout
 
 define stamp
 	@mkdir -p $(@D)
-	@{ awk -v want='^# ($(1))$$' -v all='^# ($(SETTINGS_HEADINGS))$$' '$$0 ~ all { keep = ($$0 ~ want) } keep' flow/settings.tcl; \
+	@{ awk -v want='^# ($(1))$$' -v all='^# ($(SETTINGS_HEADINGS))$$' \
+	     '$$0 ~ all { keep = ($$0 ~ want) } keep' flow/settings.tcl; \
 	   cat $(filter-out FORCE,$^); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

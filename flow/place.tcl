@@ -37,7 +37,8 @@ write_def [file rootname $::env(OUTPUT_DB)].def
 report_design_area > $reports/2_place_area.txt
 report_worst_slack -max -digits 3 > $reports/2_place_slack.txt
 report_tns -max -digits 3 >> $reports/2_place_slack.txt
-report_checks -path_delay max -scenes $setup_corner -group_path_count 1 -format end -digits 3 >> $reports/2_place_slack.txt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 1 -format end -digits 3 \
+    >> $reports/2_place_slack.txt
 report_checks -path_delay max -scenes $setup_corner -group_path_count 10 -fields {slew capacitance fanout} \
     -digits 3 > $reports/2_place_paths.txt
 report_checks -path_delay max -scenes $setup_corner -group_path_count 5000 -endpoint_path_count 1 \
