@@ -67,7 +67,9 @@
       "+test=registers",
       "+test=freeze",
       "+test=fifo",
-      "+test=tone"
+      "+test=tone",
+      "+test=bursts +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=dsp_reset +verilator+rand+reset+2 +verilator+seed+19"
     ]
   },
   "spec": "doc/plan.rst",
