@@ -530,7 +530,10 @@ A reset of either domain, on its own or with the other, sets no STATUS bit.
 
 A request held at the register port while cfg_rst_n is low, or in the cycles before the cfg
 synchronizer releases, is taken as a new access once the cfg domain is out of reset and
-acknowledged as usual. A strobe or symbol in the first cycle after dsp_rst_n rises is ignored, since the
+acknowledged as usual. A request to a local register presented in the first cfg_clk cycle
+after cfg_rst_n rises is acknowledged exactly 4 cycles after it is presented: two cycles for
+the reset synchronizer to release, then the registered request and the registered
+acknowledge. A strobe or symbol in the first cycle after dsp_rst_n rises is ignored, since the
 block is not ready. Both resets together give the power-up state.
 
 

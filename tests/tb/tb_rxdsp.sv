@@ -11,6 +11,8 @@ module tb_rxdsp;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
+  // Reset synchronizer (2) plus the registered request and acknowledge (2)
+  localparam int CFG_RELEASE_LATENCY = 4;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
   localparam logic [11:0] ADDR_STEP = 12'h008;
   localparam logic [11:0] ADDR_AGC = 12'h00C;
@@ -1221,6 +1223,9 @@ module tb_rxdsp;
     u_cfg.access(1'b1, ADDR_AGC, AGC_DEFAULT, data, acked, 1'b0, 1'b1);
     if (!acked)
       fail("write in the first cycle after the cfg reset not acknowledged");
+    else if (u_cfg.latency != CFG_RELEASE_LATENCY)
+      fail($sformatf("write in the first cycle after the cfg reset acknowledged after %0d cycles, not %0d",
+                     u_cfg.latency, CFG_RELEASE_LATENCY));
     reg_expect(ADDR_AGC, AGC_DEFAULT, "AGC after the cfg reset");
     reg_expect(ADDR_FIFO, FIFO_DEFAULT, "FIFO after the cfg reset");
     reg_expect(ADDR_CONTROL, 32'd0, "CONTROL after the cfg reset");
