@@ -64,7 +64,7 @@ that names those four tools is in `tools/`.
 
 ## Use
 
-    bash .ci/run           # the test command: make ci
+    make ci                # the test command, which .ci/run calls
     make bench             # the testbench, every run
     make place             # synthesis, floorplan, scan swap, power grid, placement
     make equiv             # last netlist against the RTL
