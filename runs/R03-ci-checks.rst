@@ -10,7 +10,7 @@ eleven runs: 15 of 15 items pass. Figures::
     bench_latency_cycles=11 bench_min_latency_cycles=11 bench_max_latency_cycles=11 bench_cycles_per_symbol=2
 
 Mutants. 25 of 30 drawn over all modules were caught (83.3%, the bar is 85%), and 17 of 20 in
-control logic (85%, the bar is 70%). The check fails and stands in signoff/pending. Adding
+control logic (85%, the bar is 70%). The check failed and stood in signoff/pending. Adding
 bursts and dsp_reset runs from random register contents (seeds 7 and 19) caught none of the
 survivors. The survivors and what we read from them:
 
@@ -34,6 +34,13 @@ mutant place                                                 reading
 94     DFE valid_c6 loses its reset                          not seen from the random starts tried
 105    history flush write enable stuck at 1 in cycle B      control survivor, not yet read
 ====== ==================================================== ===========================================
+
+Survivor 18 then got a better test: the cfg_reset run checks that a request in the first
+cfg_clk cycle after cfg_rst_n rises is acknowledged exactly 4 cycles later, which the interface
+document now specifies. A copy of the RTL whose cfg reset releases a cycle early fails that
+run. With it (commit 19b8124), the mutant check passes:
+26 of 30 caught over all modules (86.7%) and 17 of 20 in control logic (85%), and the pending
+row is removed. The other seven survivors above stay as read.
 
 Early sign-off on the placed DEF of R02B: lock, sdc, constrained and exceptions pass, and
 placement is not applicable on IHP (SIGNOFF PARTIAL)::
