@@ -98,3 +98,8 @@ $(STAMP_DIR)/picture.sum: $(PNR_DIR)/2_place.def flow/picture.tcl FORCE
 $(PNR_DIR)/place.png: $(STAMP_DIR)/picture.sum
 	$(FLOW_ENV) DEF=$(PNR_DIR)/2_place.def IMAGE=$@ $(VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# Netlist of the placed design
+$(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb flow/netlist.tcl
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/2_place.odb NETLIST_OUT=$@ $(PNR) flow/netlist.tcl \
+	  > $(PNR_DIR)/logs/netlist.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/logs/netlist.log; exit 1; }
