@@ -52,7 +52,12 @@ check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  status=$$?; tail -12 $(BUILD_DIR)/check_derates.log; exit $$status
 
 # Continuous integration, the README's test command
-ci: check-model check-cases bench signoff-ci place check-floorplan signoff-early equiv check-derates
+# The last netlist of the flow, the placed one, against the RTL
+.PHONY: equiv-place
+equiv-place: $(PNR_DIR)/2_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/2_place.v
+
+ci: check-model check-cases bench signoff-ci place check-floorplan signoff-early equiv-place check-derates
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)

@@ -49,7 +49,9 @@ placement is not applicable on IHP (SIGNOFF PARTIAL)::
 
 Equivalence: the synthesized netlist at TAIL_BANKS = 3 is proved equal to the RTL in replace
 mode, registers free, with scan_en and scan_mode held at 0 and the seven SRAMs compared at
-their pins (make equiv). The placed netlist has not been compared yet.
+their pins (make equiv). The placed netlist, with every flop swapped for its scan twin and
+the placement's buffers and resizing, is proved equal to the RTL the same way (make
+equiv-place), which CI now runs as the last netlist of the flow.
 
 The derate check passes in both modes at both corners (make check-derates).
 

@@ -32,7 +32,7 @@ with the flow of the commits that followed it, as each run record says.
 | transition limits | 0.8 ns data, 0.4 ns clock | 476 data pins over the limit at placement | R02B |
 | port budgets, uncertainty, derates | as locked | the early sign-off passes sdc, constrained, exceptions | make signoff-early |
 | aging derates in the SDC | 1.12 / 1.09 late, 0.95 early | the derate check passes in both modes and corners | make check-derates |
-| equivalence | netlist equal to RTL | synthesized netlist proved equivalent | make equiv |
+| equivalence | netlist equal to RTL | synthesized and placed (scan-swapped) netlists proved equivalent, scan held off | make equiv, make equiv-place, R03 |
 | static IR drop | 2% per rail | not measured (estimate 9.6 mV, 0.8%, in the plan) | - |
 | clock trunks on Metal4/Metal5, double width | trunk report clean | not built yet | - |
 | sign-off in both modes | SIGNOFF PASS | lock, design, bench and mutants pass (26 of 30, 17 of 20 in control); the rest not run | make signoff-ci, R03 |
@@ -42,7 +42,7 @@ with the flow of the commits that followed it, as each run record says.
 Closed: the specification and review table, the bit-exact reference model and its vectors,
 the full RTL, the self-checking testbench (eleven runs, all passing in the sign-off's bench
 check, mutants above their bars), constraints by mode, the flow through placement, the own checks of the derates and of
-the floorplan, equivalence of the synthesized netlist.
+the floorplan, equivalence of the synthesized and the placed netlist with the RTL.
 
 Open:
 
