@@ -56,15 +56,17 @@ that does not exist yet are marked planned.
      - The notch predicts from the residual r[n], the slicer input before the notch minus
        the decision level, registered beside e8[n], and updates with e8[j] r[j-i].
      - ``+test=tone``, which requires the mean square error to fall by at least 6 dB (7.8 dB
-       at three banks). A model run with freeze_notch on and off is planned.
+       at three banks), and the model's report on the tone case with freeze_notch on and
+       off (``python3 model/make_cases.py --report``): the last 500 symbols' mean square
+       error is 162 with the notch and 469 with it frozen.
    * - DR-05. Bank columns of fixed width keep the regions near 60% only at TAIL_BANKS = 4.
        At 3 the west column would run at 76 to 86%, and at 5 there is no place for bank 4.
      - high
      - Column widths follow each region's placed area at 60%, bank bands may reach west
        past their macros, and banks go into slots by index for 2 to 5 banks.
      - the floorplan check on the placement of run R02, which passes at three banks (west
-       column 59.7%, bank columns 60.0% and 39.3%). A run record of the floorplan at 2 and
-       5 banks is planned.
+       column 59.7%, bank columns 60.0% and 39.3%), and run R04, the floorplan at 2 and 5
+       banks (every two-bank column at 60%, a bank alone in its column under-filled).
    * - DR-06. A direct readback read after a gap of 8 cycles is followed by a strobe whose
        step reads the same macro in the next cycle. The macro is read in two consecutive
        cycles and the readback captures the filter's word.
