@@ -26,6 +26,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -max_passes $place_repair_passes
 
 # Legal placement
+# Legalization moves some cells to the far side of a macro wall, where their wires run round it and break the
+# slew limit again, so the repair runs once more on legal places.
+detailed_placement
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 estimate_parasitics -placement

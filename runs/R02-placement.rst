@@ -44,7 +44,15 @@ bank column 804.48 um. Bank 2 is alone there, at 39.3%, because a bank column is
 macro wide, so the core as a whole starts below the 60% target. That stays open until the
 outline is frozen.
 
-Left unchecked or open at this stage: 476 pins over the 0.8 ns slew limit after
+Run C (the flow with a second repair_design and legalization after timing repair, the
+placement stage as committed after run B): legalization had pushed some cells to the far side
+of a macro wall, where their wires broke the slew limit again. The second pass clears the data
+slew violations and costs 0.19 ns of setup: WNS +0.167 ns, TNS 0 on dsp_clk, recovery +0.785
+ns. Only the 448 A_DOUT pins of the seven SRAMs stay over a limit, the kit view's
+max_capacitance, which no cell can meet (to be listed with its reason before sign-off). Run C
+was made through the top Makefile just before that commit and was not repeated after it.
+
+Left unchecked or open at run B: 476 pins over the 0.8 ns slew limit after
 repair_timing (the worst 2.53 ns, on remapped cells), which the clock tree stage's
 repair_design must clear; hold (no clock tree yet); scan chains, not stitched yet. The
 project's floorplan check passes on run B's DEF (scan chains not judged).

@@ -25,11 +25,11 @@ with the flow of the commits that followed it, as each run record says.
 | throughput | 1 symbol in 2 cycles | 2.0 cycles per symbol | bench, workload run |
 | latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | bench, every traffic run |
 | size | about 108,000 cells, TAIL_BANKS 2 to 5 | 110,482 cells at TAIL_BANKS = 3 (first synthesis) | R01 |
-| setup, slow corner, aging derates | WNS >= 0 | +0.359 ns, TNS 0 (placement, ideal clocks) | R02B |
+| setup, slow corner, aging derates | WNS >= 0 | +0.167 ns, TNS 0 (placement, ideal clocks; +0.359 before the second slew repair) | R02C, R02B |
 | starting utilization | 60% | 56.4% after placement; the single-bank east column starts at 39% | R02B |
 | outline | 1.5:1, long east-west | 2562.84 x 1708.56 um | R02B |
 | hold, slow and fast | >= 0 | not measured (no clock tree) | - |
-| transition limits | 0.8 ns data, 0.4 ns clock | 476 data pins over the limit at placement | R02B |
+| transition and load limits | 0.8 ns data, 0.4 ns clock | data slew clean at placement; the 448 SRAM A_DOUT pins exceed the kit view's max_capacitance | R02C |
 | port budgets, uncertainty, derates | as locked | the early sign-off passes sdc, constrained, exceptions | make signoff-early |
 | aging derates in the SDC | 1.12 / 1.09 late, 0.95 early | the derate check passes in both modes and corners | make check-derates |
 | equivalence | netlist equal to RTL | synthesized and placed (scan-swapped) netlists proved equivalent, scan held off | make equiv, make equiv-place, R03 |
@@ -52,7 +52,7 @@ Open:
   while a reset is held from power-up, so in two-state gate simulation the registers behind
   them keep random values. The RTL's own clock gates are held open during reset. Not yet fixed.
 - Starting utilization below 60% with three banks (the east column holds one bank).
-- Slew violations at placement, scan stitching, clock trees and the trunk report, routing,
+- The SRAM A_DOUT capacitance limit, scan stitching, clock trees and the trunk report, routing,
   GDS, the hand-off views, power and IR drop, and the whole sign-off run.
 
 ## Tools
