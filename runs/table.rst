@@ -10,7 +10,7 @@ run   commit      banks  stage      WNS ns   TNS ns    hold ns   overflow   DRC 
 R01   c2d0d40     2-5    synthesis  -        -         -         -          -     2,043,778 at 3 banks        R01-first-synthesis
 R02A  138d10b     3      placement  -0.441   -19.133   -         -          -     2,391,242 (56%)             R02-placement
 R02B  d9a179a     3      placement  +0.359   0.000     -         -          -     2,418,059 (56.4%)           R02-placement
-R02C  next        3      placement  +0.167   0.000     -         -          -     (56%)                       R02-placement
+R02C  b94d153     3      placement  +0.167   0.000     -         -          -     (56%)                       R02-placement
 R03   d9a179a     3      checks     -        -         -         -          -     -                           R03-ci-checks
 R04   -           2, 5   placement  -0.066   -0.293    -         -          -     1,832,864 (62%) at 2        R04-floorplan-2-and-5-banks
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================
