@@ -103,6 +103,14 @@ if {[llength $scan_loads]} {
     set_max_delay 6.4 -ignore_clock_latency -to $scan_outputs
     # No hold check on the idle scan outputs
     set_false_path -hold -to $scan_outputs
+    # A lockup latch hands a chain from cfg_clk to dsp_clk and serves only while shifting. In mission mode its
+    # path is a crossing between the asynchronous clocks like the others, so it gets their bound.
+    set scan_lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $scan_lockups]} {
+        set_max_delay 6.4 -ignore_clock_latency -from $scan_lockups
+        # No hold check across the asynchronous clocks
+        set_false_path -hold -from $scan_lockups
+    }
 }
 
 # Clock-domain crossings

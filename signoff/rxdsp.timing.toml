@@ -84,3 +84,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan chains are stitched in layout after the first global placement. The RTL leaves scan_in unread and ties scan_out low, and scan_en low keeps every scan flop on its functional input."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latch where a scan chain passes from the cfg_clk tree to the dsp_clk tree. It is open while cfg_clk is low and holds the last cfg_clk flop's bit for the first dsp_clk flop after it, so clock skew between the trees cannot make the shift lose or repeat a bit."
