@@ -7,6 +7,14 @@ set reports $::env(PNR_DIR)/reports
 # Tie cells beside their loads
 foreach tie $tie_cells { repair_tie_fanout $tie }
 
+# Synchronizers
+# Nothing may come between the stages of a synchronizer, so the net from each first stage stays as it is.
+foreach pattern $synchronizer_first_stages {
+    foreach stage [get_cells $pattern] {
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]
+    }
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
