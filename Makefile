@@ -10,10 +10,11 @@ include tools/tools.mk
 include tools/bench.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/scan.mk
 
-.PHONY: all model cases check-cases check-model signoff-ci signoff-early signoff ci
+.PHONY: all model cases check-cases check-model signoff-ci signoff-early signoff signoff-layout ci
 
-all: place
+all: gds
 
 # Reference model and its vectors
 check-model:
@@ -30,13 +31,18 @@ check-cases:
 
 # Sign-off
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 
 signoff-early: $(PNR_DIR)/2_place.def
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def --out $(BUILD_DIR)/signoff/early
 
 signoff:
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full
+
+# The layout's checks of the whole run, on the routed design; the checks on files that only the flow makes
+SIGNOFF_LAYOUT = placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
+signoff-layout: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout
 
 # Own checks
 .PHONY: check-floorplan check-derates
@@ -51,13 +57,17 @@ check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  sta -no_init -exit scripts/check_derates.tcl > $(BUILD_DIR)/check_derates.log 2>&1; \
 	  status=$$?; tail -12 $(BUILD_DIR)/check_derates.log; exit $$status
 
-# Continuous integration, the README's test command
-# The last netlist of the flow, the placed one, against the RTL
-.PHONY: equiv-place
+# Equivalence of the placed and the routed netlist with the RTL
+# The routed netlist has its scan chains stitched, so scan_en is held off and the scan outputs are left out.
+.PHONY: equiv-place equiv-final
 equiv-place: $(PNR_DIR)/2_place.v
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/2_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(BUILD_DIR)/equiv_place EQUIV_REMOVE_PORTS=scan_out
 
-ci: check-model check-cases bench signoff-ci place check-floorplan signoff-early equiv-place check-derates
+equiv-final: $(PNR_DIR)/6_final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v EQUIV_DIR=$(BUILD_DIR)/equiv_final EQUIV_REMOVE_PORTS=scan_out
+
+# Continuous integration, the README's test command
+ci: check-model check-cases bench signoff-ci gds check-floorplan signoff-layout equiv-final scan-shift check-derates
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)

@@ -1,17 +1,18 @@
-# Implementation flow: synthesis, floorplan, scan swap, power grid and placement
+# Implementation flow: synthesis, floorplan, scan, power grid, placement, clock trees, routing and GDS
 
 ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
 DESIGN_TOP     ?= rxdsp
-TAIL_BANKS     ?= 4
+TAIL_BANKS     ?= 3
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC       ?= constraints/rxdsp_func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 KIT_DIR        ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 BUILD_DIR ?= build
+GDS_WRITER ?= klayout -zz -r
 SYNTH_DIR  = $(BUILD_DIR)/synth
 PNR_DIR    = $(BUILD_DIR)/pnr
 STAMP_DIR  = $(BUILD_DIR)/stamps
@@ -21,16 +22,20 @@ FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) 
   SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_DIR=$(SYNTH_DIR) PNR_DIR=$(PNR_DIR) \
   SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts route final gds FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(PNR_DIR)/1_3_pdn.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/place.png
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/5_2_route.odb
+final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v
+gds: $(PNR_DIR)/6_final.gds $(PNR_DIR)/final.png
 
 # Content stamps
 # A stage reruns when the sum of its inputs changes. The stamp is rewritten only then, so make can go by its date.
 # Each stage sums only its own sections of the settings.
-SETTINGS_HEADINGS = Kit views|Layout|Synthesis|Floorplan|Scan|Power grid|Placement
+SETTINGS_HEADINGS = Kit views|Layout|Synthesis|Floorplan|Scan|Power grid|Placement|Clock tree|Routing
 LAYOUT_SETTINGS   = Kit views|Layout
 
 define stamp
@@ -84,8 +89,8 @@ $(PNR_DIR)/1_3_pdn.odb: $(STAMP_DIR)/pdn.sum
 	$(call layout,pdn,$(PNR_DIR)/1_2_scan.odb)
 
 # Placement
-$(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS)|Placement,$(PNR))
+$(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Scan|Placement,$(PNR))
 
 $(PNR_DIR)/2_place.odb: $(STAMP_DIR)/place.sum
 	$(call layout,place,$(PNR_DIR)/1_3_pdn.odb)
@@ -103,3 +108,47 @@ $(PNR_DIR)/place.png: $(STAMP_DIR)/picture.sum
 $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb flow/netlist.tcl
 	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/2_place.odb NETLIST_OUT=$@ $(PNR) flow/netlist.tcl \
 	  > $(PNR_DIR)/logs/netlist.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/logs/netlist.log; exit 1; }
+
+# Clock trees
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/2_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Placement|Clock tree,$(PNR))
+
+$(PNR_DIR)/3_cts.odb: $(STAMP_DIR)/cts.sum
+	$(call layout,cts,$(PNR_DIR)/2_place.odb)
+
+# Global and detailed routing
+$(STAMP_DIR)/global_route.sum: $(PNR_DIR)/3_cts.odb flow/global_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Placement|Routing,$(PNR))
+
+$(PNR_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.sum
+	$(call layout,global_route,$(PNR_DIR)/3_cts.odb)
+
+$(STAMP_DIR)/detail_route.sum: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Routing,$(PNR))
+
+$(PNR_DIR)/5_2_route.odb: $(STAMP_DIR)/detail_route.sum
+	$(call layout,detail_route,$(PNR_DIR)/5_1_grt.odb)
+
+# Fill, final views and reports
+$(STAMP_DIR)/finish.sum: $(PNR_DIR)/5_2_route.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Routing,$(PNR))
+
+$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/finish.sum
+	$(call layout,finish,$(PNR_DIR)/5_2_route.odb)
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+
+# GDS
+$(STAMP_DIR)/gds.sum: $(PNR_DIR)/6_final.def flow/gds.py FORCE
+	$(call stamp,Kit views,$(GDS_WRITER))
+
+$(PNR_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
+	$(FLOW_ENV) DEF=$(PNR_DIR)/6_final.def GDS=$@ $(GDS_WRITER) flow/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+
+$(STAMP_DIR)/final_picture.sum: $(PNR_DIR)/6_final.def flow/picture.tcl FORCE
+	$(call stamp,Kit views,$(VIEWER))
+
+$(PNR_DIR)/final.png: $(STAMP_DIR)/final_picture.sum
+	$(FLOW_ENV) DEF=$(PNR_DIR)/6_final.def IMAGE=$@ $(VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/final_picture.log; exit 1; }

@@ -41,8 +41,8 @@ set core_margin_x   10.08
 set core_margin_y   11.34
 set target_utilization 0.60
 set die_aspect      1.5
-# Die width and height in um once the outline is frozen; empty while it follows the synthesized area.
-set frozen_die      {}
+# Frozen outline in um: the placed area of run R05 at 60% of the core, 1.5:1 (scripts/die_outline.py)
+set frozen_die      {2483.46 1655.64}
 set macro_halo      10.0
 set min_band_height 40.0
 set column_margin   20.0
@@ -58,9 +58,11 @@ set scan_twins [dict create \
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1 \
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2]
 set scan_enable_port scan_en
+# First stages of the synchronizers, each followed by its stage2
+set synchronizer_first_stages {u_*reset_sync.stage1* u_cfg_cdc.*_sync.stage1*}
 set clock_gate_cell  sg13g2_slgcp_1
-# Script that stitches the chains by location after global placement; empty until the chains are defined.
-set scan_stitch_script {}
+# Script that stitches the chains by location after global placement
+set scan_stitch_script flow/scan_stitch.tcl
 
 # Power grid
 set rail_width      0.44
@@ -75,3 +77,22 @@ set sram_strap_offset 6.0
 set place_density   0.70
 set place_setup_margin  0.0
 set place_repair_passes 200
+
+# Clock tree
+set cts_cluster_size     8
+set cts_cluster_diameter 60.0
+set cts_max_skew         0.15
+set cts_max_slew         0.20
+set trunk_rule           CLOCK_TRUNK
+set trunk_width          0.40
+set trunk_spacing        0.42
+set cts_setup_margin     0.05
+set cts_hold_margin      0.10
+
+# Routing
+# Capacity held back by layer for the detailed router's pin access and detours
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode        sg13g2_antennanp
+set antenna_margin       30
+set route_hold_margin    0.05
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
