@@ -139,7 +139,9 @@ set_false_path -hold -from $reset_inputs
 # SRAM reads
 set sram_clocks [get_pins *u_macro/A_CLK]
 # Every SRAM read is a two-cycle path from the macro's clock. The macro samples the address at the edge
-# that ends cycle A and A_DOUT is captured two edges later, and no macro is read in the next cycle.
+# that ends cycle A and A_DOUT is captured two edges later. No macro is read in the next cycle, which the
+# wrapper's assertion no_back_to_back_read checks in every bench run, and a write without A_REN leaves
+# A_DOUT as it is.
 set_multicycle_path -setup 2 -from $sram_clocks
 # The hold check of a two-cycle read stays at the launch edge
 set_multicycle_path -hold 1 -from $sram_clocks
