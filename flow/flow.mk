@@ -28,7 +28,7 @@ synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(PNR_DIR)/1_3_pdn.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/place.png
 cts: $(PNR_DIR)/3_cts.odb
-route: $(PNR_DIR)/5_2_route.odb
+route: $(PNR_DIR)/5_3_repair.odb
 final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v
 gds: $(PNR_DIR)/6_final.gds $(PNR_DIR)/final.png
 
@@ -129,12 +129,19 @@ $(STAMP_DIR)/detail_route.sum: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(LA
 $(PNR_DIR)/5_2_route.odb: $(STAMP_DIR)/detail_route.sum
 	$(call layout,detail_route,$(PNR_DIR)/5_1_grt.odb)
 
+# Timing repair on the routed design
+$(STAMP_DIR)/routed_repair.sum: $(PNR_DIR)/5_2_route.odb flow/routed_repair.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Routing,$(PNR))
+
+$(PNR_DIR)/5_3_repair.odb: $(STAMP_DIR)/routed_repair.sum
+	$(call layout,routed_repair,$(PNR_DIR)/5_2_route.odb)
+
 # Fill, final views and reports
-$(STAMP_DIR)/finish.sum: $(PNR_DIR)/5_2_route.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/finish.sum: $(PNR_DIR)/5_3_repair.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Routing,$(PNR))
 
 $(PNR_DIR)/6_final.odb: $(STAMP_DIR)/finish.sum
-	$(call layout,finish,$(PNR_DIR)/5_2_route.odb)
+	$(call layout,finish,$(PNR_DIR)/5_3_repair.odb)
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 

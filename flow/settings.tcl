@@ -96,3 +96,5 @@ set antenna_diode        sg13g2_antennanp
 set antenna_margin       30
 set route_hold_margin    0.05
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set routed_setup_margin  0.10
+set routed_hold_margin   0.05
