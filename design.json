@@ -68,6 +68,7 @@
       "+test=freeze",
       "+test=fifo",
       "+test=tone",
+      "+test=saturation",
       "+test=bursts +verilator+rand+reset+2 +verilator+seed+7",
       "+test=dsp_reset +verilator+rand+reset+2 +verilator+seed+19"
     ]

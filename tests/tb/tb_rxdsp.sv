@@ -1237,6 +1237,30 @@ module tb_rxdsp;
     drain();
     finish_traffic(0);
     check_coefficients();
+
+    // The same release in scan mode, which bypasses the reset synchronizer, so only the registered
+    // request and acknowledge remain. The strobes have stopped, so the SRAMs may be disabled.
+    scan_mode = 1'b1;
+    @(negedge cfg_clk);
+    #(EDGE_OFFSET);
+    cfg_rst_n = 1'b0;
+    u_cfg.wait_cycles(5);
+    fork
+      begin
+        #(EDGE_OFFSET);
+        cfg_rst_n = 1'b1;
+      end
+    join_none
+    u_cfg.access(1'b1, ADDR_AGC, 32'd200, data, acked, 1'b0, 1'b1);
+    if (!acked)
+      fail("write in the first cycle after a cfg reset in scan mode not acknowledged");
+    else if (u_cfg.latency != LOCAL_LATENCY)
+      fail($sformatf("write after a cfg reset in scan mode acknowledged after %0d cycles, not %0d", u_cfg.latency,
+                     LOCAL_LATENCY));
+    reg_expect(ADDR_AGC, 32'd200, "AGC written after a cfg reset in scan mode");
+    reg_expect(ADDR_STEP, STEP_DEFAULT, "STEP after a cfg reset in scan mode");
+    scan_mode = 1'b0;
+    reg_expect(ADDR_AGC, 32'd200, "AGC after leaving scan mode");
   endtask
 
   // resets: both resets at their minimum length, alone and together, asserted in each dsp_clk
@@ -1563,6 +1587,300 @@ module tb_rxdsp;
       fail("tone: error power did not fall by 6 dB");
   endtask
 
+  // saturation: every step size at 15 on full-scale samples, so that the FFE output and the FFE,
+  // notch and head accumulators reach both of their limits. The tail is frozen from the first
+  // symbol, which keeps its echo at 0, and the bench works out the expected values itself with
+  // the numerics of the specification.
+  localparam int CHAOS_SYMBOLS = 400;
+  localparam int HEAD_PATTERN = 32;
+  localparam logic [31:0] STEP_FASTEST = 32'h0000_FFFF;
+  localparam logic [31:0] FREEZE_TAIL = 32'h0000_0010;
+  localparam logic [31:0] FREEZE_ALL_BUT_FFE = 32'h0000_001E;
+  localparam logic [31:0] FREEZE_ALL_BUT_HEAD = 32'h0000_0017;
+
+  // Limits reached by the reference: FFE accumulator, FFE output, DFE, notch and head, low then high
+  localparam int UNIT_FFE = 0;
+  localparam int UNIT_FFE_OUTPUT = 1;
+  localparam int UNIT_DFE = 2;
+  localparam int UNIT_NOTCH = 3;
+  localparam int UNIT_HEAD = 4;
+
+  longint reference_ffe [16];
+  longint reference_dfe [8];
+  longint reference_notch [4];
+  longint reference_head [32];
+  int reference_sample [0:MAX_SYMBOLS-1];
+  int reference_symbol [0:MAX_SYMBOLS-1];
+  int reference_decision [0:MAX_SYMBOLS-1];
+  int reference_error [0:MAX_SYMBOLS-1];
+  int reference_residual [0:MAX_SYMBOLS-1];
+  logic [31:0] reference_control [0:MAX_SYMBOLS-1];
+  logic [31:0] reference_step [0:MAX_SYMBOLS-1];
+  logic [31:0] control_now;
+  logic [31:0] step_now;
+  logic [31:0] target_now;
+  int reference_gain;
+  longint agc_sum;
+  int clips [5][2];
+
+  function automatic longint limit(input longint value, input int bits, input int unit);
+    longint result;
+    result = saturate(value, bits);
+    if (value < result)
+      clips[unit][0]++;
+    if (value > result)
+      clips[unit][1]++;
+    return result;
+  endfunction
+
+  function automatic string unit_name(input int unit);
+    case (unit)
+      UNIT_FFE: return "FFE";
+      UNIT_FFE_OUTPUT: return "FFE output";
+      UNIT_DFE: return "DFE";
+      UNIT_NOTCH: return "notch";
+      default: return "head";
+    endcase
+  endfunction
+
+  function automatic longint coefficient(input longint accumulator, input int bits, input int shift);
+    return saturate((accumulator + (longint'(1) <<< (shift - 1))) >>> shift, bits);
+  endfunction
+
+  function automatic longint past_sample(input int n);
+    return n < 0 ? 0 : longint'(reference_sample[n]);
+  endfunction
+
+  function automatic longint past_symbol(input int n);
+    return n < 0 ? 0 : longint'(reference_symbol[n]);
+  endfunction
+
+  function automatic longint past_decision(input int n);
+    return n < 0 ? 0 : longint'(reference_decision[n]);
+  endfunction
+
+  function automatic longint past_residual(input int n);
+    return n < 0 ? 0 : longint'(reference_residual[n]);
+  endfunction
+
+  function automatic logic [1:0] symbol_code(input int value);
+    return value > 0 ? 2'b01 : (value < 0 ? 2'b11 : 2'b00);
+  endfunction
+
+  function automatic void reference_reset();
+    foreach (reference_ffe[k])
+      reference_ffe[k] = k == 2 ? longint'(1) <<< 28 : 0;
+    foreach (reference_dfe[i])
+      reference_dfe[i] = 0;
+    foreach (reference_notch[i])
+      reference_notch[i] = 0;
+    foreach (reference_head[k])
+      reference_head[k] = 0;
+    foreach (clips[unit, side])
+      clips[unit][side] = 0;
+    control_now = '0;
+    step_now = STEP_DEFAULT;
+    target_now = AGC_DEFAULT;
+    reference_gain = int'(GAIN_RESET);
+    agc_sum = 0;
+  endfunction
+
+  // The update from e8[j], with the step sizes and freezes held for symbol j
+  function automatic void reference_update(input int j);
+    longint error;
+    int mu;
+    if (j < 0 || reference_error[j] == 0)
+      return;
+    error = longint'(reference_error[j]);
+    if (!reference_control[j][0]) begin
+      mu = int'(reference_step[j][3:0]);
+      foreach (reference_ffe[k])
+        reference_ffe[k] = limit(reference_ffe[k] - ((error * past_sample(j - k)) <<< mu), 32, UNIT_FFE);
+    end
+    if (!reference_control[j][1]) begin
+      mu = int'(reference_step[j][7:4]);
+      foreach (reference_dfe[i])
+        reference_dfe[i] = limit(reference_dfe[i] + ((error * past_decision(j - 1 - i)) <<< mu), 32, UNIT_DFE);
+    end
+    if (!reference_control[j][2]) begin
+      mu = int'(reference_step[j][11:8]);
+      foreach (reference_notch[i])
+        reference_notch[i] = limit(reference_notch[i] + ((error * past_residual(j - 1 - i)) <<< mu), 32,
+                                   UNIT_NOTCH);
+    end
+    if (!reference_control[j][3]) begin
+      mu = int'(reference_step[j][15:12]);
+      foreach (reference_head[k])
+        reference_head[k] = limit(reference_head[k] + ((error * past_symbol(j - k)) <<< mu), 32, UNIT_HEAD);
+    end
+  endfunction
+
+  // Symbol n through the receive path, the AGC and the updates, into stim[n]
+  function automatic void reference_process(input int n, input int sample, input int symbol);
+    longint total;
+    longint head;
+    longint u;
+    longint y;
+    longint mean;
+    int decision;
+    reference_sample[n] = sample;
+    reference_symbol[n] = symbol;
+    reference_control[n] = control_now;
+    reference_step[n] = step_now;
+
+    total = 0;
+    foreach (reference_ffe[k])
+      total += coefficient(reference_ffe[k], 16, 16) * past_sample(n - k);
+    head = 0;
+    foreach (reference_head[k])
+      head += coefficient(reference_head[k], 16, 16) * past_symbol(n - k);
+    u = limit(total >>> 12, 16, UNIT_FFE_OUTPUT) - (head >>> 4);
+    foreach (reference_dfe[i])
+      u -= coefficient(reference_dfe[i], 16, 16) * past_decision(n - 1 - i);
+    y = u;
+    foreach (reference_notch[i])
+      y -= (coefficient(reference_notch[i], 12, 20) * past_residual(n - 1 - i)) >>> 10;
+
+    decision = y >= 64 ? 1 : (y <= -64 ? -1 : 0);
+    reference_decision[n] = decision;
+    reference_error[n] = int'(saturate(y - 128 * decision, 8));
+    reference_residual[n] = int'(saturate(u - 128 * decision, 8));
+
+    agc_sum += sample < 0 ? -sample : sample;
+    if (n % 256 == 255) begin
+      mean = agc_sum >>> 8;
+      if (!control_now[5]) begin
+        if (mean > longint'(target_now) + 8)
+          reference_gain = reference_gain > 0 ? reference_gain - 1 : 0;
+        else if (mean < longint'(target_now) - 8)
+          reference_gain = reference_gain < 63 ? reference_gain + 1 : 63;
+      end
+      agc_sum = 0;
+    end
+
+    stim[n] = {10'(sample), symbol_code(symbol), symbol_code(decision), 8'(reference_error[n]),
+               6'(reference_gain), 4'b0000};
+    reference_update(n - 5);
+  endfunction
+
+  function automatic void add_event(input int n, input logic [11:0] address, input logic [31:0] data);
+    events[event_count] = {32'(n), 20'd0, address, data};
+    event_count++;
+    if (address == ADDR_CONTROL)
+      control_now = data;
+    if (address == ADDR_STEP)
+      step_now = data;
+    if (address == ADDR_AGC)
+      target_now = data;
+  endfunction
+
+  // Chaos with every unit but the tail adapting, then the FFE alone at s = +511 until the six
+  // pending errors all push it to its upper limit, where it is frozen. The head then adapts alone
+  // on a square wave of period 32, and its sparse symbol pattern leaves it too weak to cancel the
+  // saturated FFE output, so the taps in phase with the wave climb to one limit and those in
+  // opposite phase to the other.
+  task automatic build_saturation_case();
+    logic [31:0] state;
+    int phase;
+    int start;
+    int last;
+    int sample;
+    int symbol;
+    int t;
+    bit settled;
+    case_name = "saturation";
+    for (int i = 0; i < MAX_SYMBOLS; i++)
+      stim[i] = UNLOADED;
+    for (int i = 0; i < MAX_EVENTS; i++)
+      events[i] = '1;
+    for (int i = 0; i < MAX_COEFS; i++)
+      coef_expected[i] = UNLOADED;
+    reference_reset();
+    event_count = 0;
+    event_next = 0;
+    add_event(0, ADDR_STEP, STEP_FASTEST);
+    add_event(0, ADDR_CONTROL, FREEZE_TAIL);
+
+    state = 32'h1F12_3BB5;
+    phase = 0;
+    start = 0;
+    last = -1;
+    for (int n = 0; n < MAX_SYMBOLS; n++) begin
+      if (phase == 0 && n == CHAOS_SYMBOLS) begin
+        add_event(n, ADDR_CONTROL, FREEZE_ALL_BUT_FFE);
+        phase = 1;
+      end else if (phase == 1 && n >= CHAOS_SYMBOLS + 22) begin
+        settled = 1;
+        for (int k = 1; k <= 6; k++)
+          if (reference_error[n - k] > -64)
+            settled = 0;
+        if (settled) begin
+          add_event(n, ADDR_CONTROL, FREEZE_ALL_BUT_HEAD);
+          phase = 2;
+          start = n;
+        end
+      end
+
+      if (phase == 0) begin
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        sample = state[0] ? 511 : -512;
+        symbol = state[2:1] == 2'd1 ? 1 : (state[2:1] == 2'd2 ? -1 : 0);
+      end else if (phase == 1) begin
+        sample = 511;
+        symbol = 0;
+      end else begin
+        t = (n - start) % HEAD_PATTERN;
+        sample = t < HEAD_PATTERN / 2 ? 511 : -512;
+        symbol = t < 7 ? 1 : ((t >= HEAD_PATTERN / 2 && t < HEAD_PATTERN / 2 + 7) ? -1 : 0);
+      end
+      reference_process(n, sample, symbol);
+
+      // A few more symbols, so that the last limit is passed well before the strobes stop
+      if (last < 0 && phase == 2 && clips[UNIT_HEAD][0] > 0 && clips[UNIT_HEAD][1] > 0)
+        last = n + 8;
+      if (n == last)
+        break;
+    end
+    if (last < 0 || last >= MAX_SYMBOLS)
+      fatal("case saturation: the head never reached both limits");
+    symbol_count = last + 1;
+
+    for (int unit = 0; unit < 5; unit++) begin
+      $display("case saturation: %s limits reached %0d times low, %0d times high", unit_name(unit),
+               clips[unit][0], clips[unit][1]);
+      if (unit != UNIT_DFE && (clips[unit][0] == 0 || clips[unit][1] == 0))
+        fatal($sformatf("case saturation: the %s missed a limit", unit_name(unit)));
+    end
+    $display("case saturation: %0d symbols, %0d events", symbol_count, event_count);
+
+    // Readback after the last symbol; the frozen tail reads 0
+    for (int k = 0; k < 16; k++)
+      coef_expected[k] = 32'(coefficient(reference_ffe[k], 16, 16));
+    for (int i = 0; i < 8; i++)
+      coef_expected[16 + i] = 32'(coefficient(reference_dfe[i], 16, 16));
+    for (int i = 0; i < 4; i++)
+      coef_expected[24 + i] = 32'(coefficient(reference_notch[i], 12, 20));
+    for (int k = 0; k < 32; k++)
+      coef_expected[28 + k] = 32'(coefficient(reference_head[k], 16, 16));
+    for (int i = 60; i < coef_count; i++)
+      coef_expected[i] = '0;
+  endtask
+
+  task automatic test_saturation();
+    read_identity();
+    build_saturation_case();
+    check_coef_file();
+    prime();
+    spacing_mode = SPACING_FIXED;
+    spacing_fixed = 2;
+    run_traffic(0, symbol_count);
+    drain();
+    finish_traffic(0);
+    check_coefficients();
+  endtask
+
   initial begin
     errors = 0;
     rng = 32'h2545_F491;
@@ -1621,6 +1939,7 @@ module tb_rxdsp;
       "freeze": test_freeze();
       "fifo": test_fifo();
       "tone": test_tone();
+      "saturation": test_saturation();
       default: fatal($sformatf("unknown run %s", test_name));
     endcase
 
