@@ -5,7 +5,7 @@
 #   make bench-four-state        each run in four states (poppy sim), from X
 #   make bench-verilator         the plain Verilator build
 
-BENCH_RUNS ?= workload bursts dsp_reset cfg_reset resets registers freeze fifo tone
+BENCH_RUNS ?= workload bursts dsp_reset cfg_reset resets registers freeze fifo tone saturation
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 6.4
 BENCH_SEED ?= 1
