@@ -45,12 +45,18 @@ signoff-layout: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout
 
 # Own checks
-.PHONY: check-floorplan check-derates
+.PHONY: check-floorplan check-derates check-clock-tree
 
 check-floorplan: $(PNR_DIR)/2_place.def
 	DEF=$(PNR_DIR)/2_place.def TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "FAIL|PASS|not judged" $(BUILD_DIR)/check_floorplan.log; exit $$status
+
+check-clock-tree: $(PNR_DIR)/6_final.def
+	DEF=$(PNR_DIR)/6_final.def REPORT=$(BUILD_DIR)/check_clock_tree.rpt KIT_DIR=$(KIT_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(BUILD_DIR)/check_clock_tree.log 2>&1; \
+	  status=$$?; grep -m 20 -E "^(trunk|leaf) .*FAIL:" $(BUILD_DIR)/check_clock_tree.log; \
+	  grep -E "^clock |^(trunk|leaf) (nets|wire)|^CLOCK TREE" $(BUILD_DIR)/check_clock_tree.log; exit $$status
 
 check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v KIT_DIR=$(KIT_DIR) \

@@ -11,6 +11,21 @@ set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diam
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none -max_slew $cts_max_slew
 
+# Root buffers at the clock pins
+# The tree builder puts each root at the middle of its loads, 180 um from the dsp_clk pin, and the router then
+# draws the whole port net at the minimum width it keeps near pins. Each root moves to just inside its pin.
+foreach clock_port {dsp_clk cfg_clk} {
+    set bterm [$block findBTerm $clock_port]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    set pin_box [lindex [$bterm getBPins] 0]
+    set pin_box [$pin_box getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[[$block getCoreArea] yMax] - [[$root getMaster] getHeight]}]
+    $root setLocation $x $y
+}
+
 # Trunk and leaf nets
 # A leaf net drives the clock pin of a register or a macro. Every other net of the clock network is trunk, from the
 # root down to the last buffer above the leaves, and runs through the clock gates into the trees behind them. The

@@ -44,7 +44,7 @@ set die_aspect      1.5
 # Frozen outline in um: the placed area of run R05 at 60% of the core, 1.5:1 (scripts/die_outline.py)
 set frozen_die      {2483.46 1655.64}
 set macro_halo      10.0
-set min_band_height 40.0
+set min_band_height 60.0
 set column_margin   20.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal4
