@@ -86,7 +86,7 @@ set cts_max_slew         0.20
 set trunk_rule           CLOCK_TRUNK
 set trunk_width          0.40
 set trunk_spacing        0.42
-set cts_setup_margin     0.05
+set cts_setup_margin     0.15
 set cts_hold_margin      0.10
 
 # Routing
@@ -96,5 +96,5 @@ set antenna_diode        sg13g2_antennanp
 set antenna_margin       30
 set route_hold_margin    0.05
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set routed_setup_margin  0.10
+set routed_setup_margin  0.20
 set routed_hold_margin   0.05

@@ -17,12 +17,6 @@ modes = ["func"]
 reason = "Asynchronous reset pins. Each one asserts at once and is released through its own two-flop reset synchronizer."
 
 [[crossing]]
-scheme = "other"
-from = ["dsp_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "Test mode bypasses the reset synchronizers so that the tester drives each reset tree from its pin. Both resets are held inactive while the chains shift."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_dsp_reset_sync.stage2*", "u_cfg_reset_sync.stage2*"]
 reason = "Each domain sees the other's released reset through a two-flop synchronizer and uses it as a synchronous clear of its own half of every handshake."
