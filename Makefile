@@ -11,6 +11,7 @@ include tools/bench.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/scan.mk
+include tools/xcheck.mk
 
 .PHONY: all model cases check-cases check-model signoff-ci signoff-early signoff signoff-layout ci
 
@@ -72,11 +73,23 @@ equiv-place: $(PNR_DIR)/2_place.v
 equiv-final: $(PNR_DIR)/6_final.v
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v EQUIV_DIR=$(BUILD_DIR)/equiv_final EQUIV_REMOVE_PORTS=scan_out
 
+# Own checks with a listed miss
+# A check whose failure has a row in signoff/pending (key rxdsp:TARGET) still runs in CI and prints its
+# result, but that failure alone does not stop CI. Any other failure does.
+.PHONY: ci-clock-tree
+ci-clock-tree:
+	@$(MAKE) --no-print-directory check-clock-tree || \
+	  { grep -q '^rxdsp:check-clock-tree ' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
+
 # Continuous integration, the README's test command
-ci: check-model check-cases bench signoff-ci gds check-floorplan signoff-layout equiv-final scan-shift check-derates
+ci: check-model check-cases bench signoff-ci gds check-floorplan signoff-layout equiv-final scan-shift xcheck ci-clock-tree check-derates
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)
 runs/place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
 	DEF=$(PNR_DIR)/2_place.def IMAGE=$@ IMAGE_WIDTH=720 KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
 	  > $(BUILD_DIR)/picture_small.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_small.log; exit 1; }
+
+runs/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	DEF=$(PNR_DIR)/6_final.def IMAGE=$@ IMAGE_WIDTH=720 KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
+	  > $(BUILD_DIR)/picture_final.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_final.log; exit 1; }
