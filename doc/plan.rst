@@ -763,9 +763,10 @@ the model.
 
 Two scripts of our own add checks. The derate check passes on the synthesized netlist, and
 the floorplan check passes on the placement of run R02, which leaves the scan chains
-unjudged until they are stitched. A scan shift simulation through all
-chains, a short four-state simulation in which no control output is unknown after reset,
-and the trunk report are planned.
+unjudged. On the routed layout three more project checks run: a scan shift simulation
+through all sixteen chains (``make scan-shift``), a short four-state simulation in which no
+output is unknown in or after reset (``make xcheck``), and the clock trunk report
+(``make check-clock-tree``). Each was seen to fail on a bad input, and run R05 lists them.
 
 Known weaknesses
 ----------------
@@ -773,11 +774,14 @@ Known weaknesses
 The testbench does not yet catch every mutant in the sign-off's mutation check. The score
 of the last sign-off run is given in the README.
 
-The random start states are run in RTL simulation only. In a two-state gate-level
-simulation the clock gates that synthesis infers stay closed during a reset that
-is held from power-up, so the registers behind them keep their random start values. The
-RTL's own clock gates are held open during reset and do not have this problem. A fix, in
-synthesis or in the RTL, is still open.
+The sign-off's gate-level simulation applies a reset held from power-up to every register
+and passes on the synthesized and the routed netlist from all its start states. A plain
+two-state simulator does not do that. There the clock gates that synthesis infers stay shut
+during such a reset, because their enables carry no reset term, and some registers behind
+them keep random start values. Silicon applies the asynchronous reset by its level, so we
+leave synthesis as it is. Turning inferred gating off would cure the plain simulation for
+2.4% more cells.
 
-No clock tree, routing or sign-off run exists yet, so hold, routed timing, power, IR drop
-and the physical checks have not been measured.
+The clock trunk report still fails on 40 of the 1,295 trunk nets, and global routing ends
+with a few gcell edges over the capacity held back for the detailed router. Both are open
+and described in run R05.

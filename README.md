@@ -8,66 +8,95 @@ error. It takes one 10-bit ADC sample and one transmit symbol every second cycle
 seven 64x64 SRAMs, to be closed for AEC-Q100 Grade 1 with the aging derates of the
 specification.
 
-![Placed design, run R02B](runs/place.png)
+![Routed design, run R05](runs/final.png)
 
 The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review
 table `doc/design_review.rst` and the notes for chip integration `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. It is synthesized, scan-swapped and placed at full size on
-its designed floorplan and meets dsp_clk at placement. No clock tree, routing or GDS exists
-yet, and no whole sign-off run has been made. Figures below come from commit d9a179a (RTL)
-with the flow of the commits that followed it, as each run record says.
+The block is **not signed off**. The flow takes it from RTL to GDS at full size, and the whole
+sign-off run in both modes at all three corners (run R06A) failed on two items only, one
+setup endpoint 6.5 ps short and one crossing entry that matched nothing. Both are fixed in
+the flow of commit b989704, and the sign-off's slack, crossings, clocks and electrical checks
+pass on its layout (run R06B). The figures below name their run; runs/table.rst gives the
+commit of each.
+
+**RTL freeze.** The RTL is frozen at commit d9a179a, the last change under `rtl/`. From here
+on an RTL change needs a reason from a report, a review or a failing test, written in its
+commit.
+
+**Outline.** The die is 2483.46 x 1655.64 um, die_area_um2 = 4,111,716, from the placed area
+(2,412,205 um2 of cells and macros) at 60% starting utilization, 1.5:1 (run R05,
+`scripts/die_outline.py`). The floorplan script holds it in `frozen_die`.
+
+This one level is the whole hierarchy: the block is flat, and the sign-off times it flat, so
+no flat-timing script across partitions is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 symbol in 2 cycles | 2.0 cycles per symbol | bench, workload run |
 | latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | bench, every traffic run |
-| size | about 108,000 cells, TAIL_BANKS 2 to 5 | 110,482 cells at TAIL_BANKS = 3 (first synthesis) | R01 |
-| setup, slow corner, aging derates | WNS >= 0 | +0.167 ns, TNS 0 (placement, ideal clocks; +0.359 before the second slew repair) | R02C, R02B |
-| starting utilization | 60% | 56.4% after placement; the single-bank east column starts at 39% | R02B |
-| outline | 1.5:1, long east-west | 2562.84 x 1708.56 um | R02B |
-| hold, slow and fast | >= 0 | not measured (no clock tree) | - |
-| transition and load limits | 0.8 ns data, 0.4 ns clock | data slew clean at placement; the 448 SRAM A_DOUT pins exceed the kit view's max_capacitance | R02C |
-| port budgets, uncertainty, derates | as locked | the early sign-off passes sdc, constrained, exceptions | make signoff-early |
-| aging derates in the SDC | 1.12 / 1.09 late, 0.95 early | the derate check passes in both modes and corners | make check-derates |
-| equivalence | netlist equal to RTL | synthesized and placed (scan-swapped) netlists proved equivalent, scan held off | make equiv, make equiv-place, R03 |
-| static IR drop | 2% per rail | not measured (estimate 9.6 mV, 0.8%, in the plan) | - |
-| clock trunks on Metal4/Metal5, double width | trunk report clean | not built yet | - |
-| sign-off in both modes | SIGNOFF PASS | lock, design, bench and mutants pass (26 of 30, 17 of 20 in control); the rest not run | make signoff-ci, R03 |
+| size | about 108,000 cells | 111,188 cells after synthesis, 109,215 without buffers and ties | R05 |
+| setup, slow corner, aging derates | WNS >= 0 | -0.0065 ns on one endpoint (R06A); +0.092 ns (R06B) | R06A, R06B |
+| hold, all corners | >= 0 | +0.025 ns worst (shift, fast corner; R06B) | R06B |
+| starting utilization | 60% | 60.0% at placement, 62% routed | R05 |
+| outline | 1.5:1, long east-west | 2483.46 x 1655.64 um | R05 |
+| transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes | R06A, R06B |
+| clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | leaves clean; 40 of 1,295 trunk nets fail (listed in signoff/pending) | R05, R06B |
+| global routing | no overflow | 30 gcell edges over the capacity held back for detailed routing, none over its tracks | R06B |
+| detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R06A |
+| DRC, LVS | clean | pass | R06A |
+| static IR drop | 2% per rail | ir passes | R06A |
+| equivalence | routed netlist equal to RTL | proved (scan held off, scan outputs removed) | R05 |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R06A |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | R06A |
+| gate-level simulation | bench passes from random starts | 24 of 24 | R06A |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on slack and crossings (R06A), both fixed in R06B | R06A |
 
 ## Closed and open
 
-Closed: the specification and review table, the bit-exact reference model and its vectors,
-the full RTL, the self-checking testbench (eleven runs, all passing in the sign-off's bench
-check, mutants above their bars), constraints by mode, the flow through placement, the own checks of the derates and of
-the floorplan, equivalence of the synthesized and the placed netlist with the RTL.
+Closed: the specification and review table, the reference model and its vectors, the full
+RTL (frozen), the testbench with twelve runs, constraints by mode, the flow from RTL to GDS
+(scan stitching, clock trees, routing, routed repair, fill, GDS), the project's own checks
+(derates, floorplan, scan shift, four-state outputs, clock trunks), coverage in CI, and
+equivalence of the routed netlist with the RTL.
 
 Open:
 
-- Mutants pass their bars with 26 of 30 caught, and the seven survivors read in
-  `runs/R03-ci-checks.rst` still want better tests.
-- Gate-level simulation from random starts: the clock gates that synthesis infers stay closed
-  while a reset is held from power-up, so in two-state gate simulation the registers behind
-  them keep random values. The RTL's own clock gates are held open during reset. Not yet fixed.
-- Starting utilization below 60% with three banks (the east column holds one bank).
-- The SRAM A_DOUT capacitance limit, scan stitching, clock trees and the trunk report, routing,
-  GDS, the hand-off views, power and IR drop, and the whole sign-off run.
+- The trunk report fails on 40 trunk nets: the dsp_clk port net keeps 16.8 um at minimum
+  width near its pin, and 39 trunk nets reach a buffer pin through 1 to 6 um of Metal2 or
+  Metal3 (signoff/pending, run R05).
+- Global routing ends with gcell edges over the capacity held back for the detailed router
+  (all with free tracks), at the mouth of the history band between the bank-0 and bank-1
+  macros. Widening that band and lowering the adjustments did not clear it.
+- The clock gates stand where the RTL puts them, many high in the tree, and not at the
+  leaves as the plan has them. The SRAM clocks fall within the registers' spread, not early.
+- scan_en is held by case analysis in both modes, so its buffer tree is not timed after
+  routing.
+- A plain two-state gate simulation from a random start fails where a reset is held from
+  power-up (the inferred clock gates stay shut); the sign-off's gate simulation, which
+  applies such a reset, passes. See the plan's known weaknesses.
+- Seven mutant survivors, read in `runs/R03-ci-checks.rst`, still want better tests.
+- Hand-off views (LEF, Liberty per corner, SPEF) are not written yet.
 
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS
-counts), GNU make, Python 3 with numpy, OpenROAD and OpenSTA for pictures and own checks, and
-the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. Everything
-that names those four tools is in `tools/`.
+counts), GNU make, Python 3 with numpy, OpenROAD and OpenSTA for pictures and own checks,
+KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`. Everything that names those four tools is in `tools/`.
 
 ## Use
 
     make ci                # the test command, which .ci/run calls
     make bench             # the testbench, every run
-    make place             # synthesis, floorplan, scan swap, power grid, placement
-    make equiv             # last netlist against the RTL
-    make signoff           # the whole sign-off run (hours)
+    make gds               # the flow from RTL to GDS
+    make signoff-layout    # the sign-off's layout and timing checks on the routed design
+    make equiv-final       # the routed netlist against the RTL
+    make scan-shift        # shift through every scan chain of the routed netlist
+    make xcheck            # four-state check of the outputs after reset
+    make check-clock-tree  # the clock trunk report
+    make signoff           # the whole sign-off run (about an hour)
 
 The build folder `build/` is made by the flow; keep it out of the repository.
