@@ -14,6 +14,6 @@ R02C  b94d153     3      placement  +0.167   0.000     -         -          -   
 R03   d9a179a     3      checks     -        -         -         -          -     -                           R03-ci-checks
 R04   -           2, 5   placement  -0.066   -0.293    -         -          -     1,832,864 (62%) at 2        R04-floorplan-2-and-5-banks
 R05   03c49a9     3      routed     +0.122   0.000     +0.081    16 edges   0     2,477,468 (62%)             R05-first-routed-layout
-R06A  03c49a9     3      sign-off   -0.0065  -0.0065   +0.025    -          0     (62%)                       R06-whole-signoff
+R06A  03c49a9     3      sign-off   -0.0065  -0.0065   +0.0015   -          0     (62%)                       R06-whole-signoff
 R06B  b989704     3      sign-off   +0.092   0.000     +0.025    30 edges   0     2,482,528 (62%)             R06-whole-signoff
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

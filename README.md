@@ -15,12 +15,15 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 
 ## Status
 
-The block is **not signed off**. The flow takes it from RTL to GDS at full size, and the whole
-sign-off run in both modes at all three corners (run R06A) failed on two items only, one
-setup endpoint 6.5 ps short and one crossing entry that matched nothing. Both are fixed in
-the flow of commit b989704, and the sign-off's slack, crossings, clocks and electrical checks
-pass on its layout (run R06B). The figures below name their run; runs/table.rst gives the
-commit of each.
+The block is **not signed off**. The flow takes it from RTL to GDS at full size. The whole
+sign-off run in both modes at all three corners (run R06A, layout of commit 03c49a9) passed 26
+checks, DRC, LVS, IR drop, power, gate simulation and routing among them, and failed four:
+one setup endpoint 6.5 ps short, a crossing entry that matched nothing, the sign-off's
+register-by-register comparison with the RTL, and the missing run record. The first two are
+fixed in the flow of commit b989704, whose layout passes the sign-off's slack, crossings,
+clocks and electrical checks (run R06B). The other two stand in `signoff/pending` with the
+trunk report's miss. The figures below name their run; `runs/table.rst` gives the commit of
+each.
 
 **RTL freeze.** The RTL is frozen at commit d9a179a, the last change under `rtl/`. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its
@@ -39,7 +42,7 @@ no flat-timing script across partitions is needed.
 | latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | bench, every traffic run |
 | size | about 108,000 cells | 111,188 cells after synthesis, 109,215 without buffers and ties | R05 |
 | setup, slow corner, aging derates | WNS >= 0 | -0.0065 ns on one endpoint (R06A); +0.092 ns (R06B) | R06A, R06B |
-| hold, all corners | >= 0 | +0.025 ns worst (shift, fast corner; R06B) | R06B |
+| hold, all corners | >= 0 | +0.0015 ns (R06A), +0.025 ns (R06B), worst in shift mode | R06A, R06B |
 | starting utilization | 60% | 60.0% at placement, 62% routed | R05 |
 | outline | 1.5:1, long east-west | 2483.46 x 1655.64 um | R05 |
 | transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes | R06A, R06B |
@@ -47,12 +50,13 @@ no flat-timing script across partitions is needed.
 | global routing | no overflow | 30 gcell edges over the capacity held back for detailed routing, none over its tracks | R06B |
 | detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R06A |
 | DRC, LVS | clean | pass | R06A |
-| static IR drop | 2% per rail | ir passes | R06A |
-| equivalence | routed netlist equal to RTL | proved (scan held off, scan outputs removed) | R05 |
+| static IR drop | 2% per rail | 0.106% (1.27 mV), fed over the TopMetal2 pins | R06A |
+| power, workload | reported | 41.0 mW (clock 8.8 mW) | R06A |
+| equivalence | routed netlist equal to RTL | proved by the project's check (scan held off, scan outputs removed); the sign-off's rtl check fails to pair registers by name (pending) | R05, R06A, R06B |
 | coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R06A |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | R06A |
 | gate-level simulation | bench passes from random starts | 24 of 24 | R06A |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on slack and crossings (R06A), both fixed in R06B | R06A |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on slack, crossings, rtl and record (R06A); slack and crossings pass in R06B | R06A, R06B |
 
 ## Closed and open
 
@@ -64,6 +68,13 @@ equivalence of the routed netlist with the RTL.
 
 Open:
 
+- The sign-off's rtl check pairs registers by name and fails on 2,185 of 6,220 paired
+  registers, with about 10,000 unpaired on each side, where synthesis merged and renamed
+  registers of the banks. The project's equivalence check proves the routed netlist equal
+  to the RTL. Synthesis should keep every register by name before the next whole run
+  (signoff/pending).
+- No whole run has been made with `--record`, so `runs/signoff.csv` is missing
+  (signoff/pending). The layout of b989704 has had only the partial run R06B.
 - The trunk report fails on 40 trunk nets: the dsp_clk port net keeps 16.8 um at minimum
   width near its pin, and 39 trunk nets reach a buffer pin through 1 to 6 um of Metal2 or
   Metal3 (signoff/pending, run R05).
