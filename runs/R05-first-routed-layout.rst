@@ -9,6 +9,9 @@ messages for these steps are in ``tools/log-excerpts.rst``.
 
 .. image:: final.png
 
+The picture is of the layout of run R06B, the flow of b989704, which differs from this one only by
+the larger setup margins of the tree stage and the routed repair.
+
 Outline
 -------
 

@@ -8,7 +8,7 @@ error. It takes one 10-bit ADC sample and one transmit symbol every second cycle
 seven 64x64 SRAMs, to be closed for AEC-Q100 Grade 1 with the aging derates of the
 specification.
 
-![Routed design, run R05](runs/final.png)
+![Routed design, layout of run R06B](runs/final.png)
 
 The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review
 table `doc/design_review.rst` and the notes for chip integration `doc/integration.rst`.
