@@ -98,8 +98,17 @@ foreach inst $flops {
         if {[string match $pattern $name]} { set is_first 1 }
     }
     if {!$is_first} continue
-    set second [$block findInst [string map {stage1 stage2} $name]]
-    if {$second eq "NULL" || [[$second findITerm D] getNet] ne [[$inst findITerm Q] getNet]} {
+    # The second stage is the flop whose data input the first stage drives. Synthesis may name it after the
+    # synchronizer's output port rather than after its register.
+    set second NULL
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+        set owner [$load getInst]
+        if {$owner eq $inst || [[$load getMTerm] getName] ne "D"} continue
+        if {[lsearch -exact $scan_flop_cells [[$owner getMaster] getName]] < 0} continue
+        set second $owner
+        break
+    }
+    if {$second eq "NULL"} {
         error "scan: synchronizer stage $name has no second stage on its output"
     }
     if {$domain($second) ne $domain($inst)} { error "scan: synchronizer $name spans two clocks" }

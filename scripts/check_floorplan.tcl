@@ -463,7 +463,10 @@ set loose_stages {}
 foreach cell $scan_flops {
     set name [string map {\\ {}} [$cell getName]]
     if {![string match *stage1* $name]} continue
-    set partner [string map {stage1 stage2} $name]
+    # The partner is the first flop whose data input the stage drives; synthesis may name it after the
+    # synchronizer's output port rather than after its register.
+    set partner ""
+    set owners {}
     set strangers {}
     foreach output {Q Q_N} {
         set iterm [$cell findITerm $output]
@@ -475,10 +478,16 @@ foreach cell $scan_flops {
                 continue
             }
             set owner [string map {\\ {}} [[$object getInst] getName]]
-            if {$owner ne $name && $owner ne $partner} {
-                lappend strangers $owner
+            if {$owner eq $name} continue
+            if {$partner eq "" && [[$object getMTerm] getName] eq "D" &&
+                [string match sg13g2_*df* [[[$object getInst] getMaster] getName]]} {
+                set partner $owner
             }
+            lappend owners $owner
         }
+    }
+    foreach owner $owners {
+        if {$owner ne $partner} { lappend strangers $owner }
     }
     if {[llength $strangers]} {
         lappend loose_stages "$name -> [lindex $strangers 0]"
