@@ -18,7 +18,7 @@ EQUIV_REMOVE_PORTS ?=
 
 equiv: $(EQUIV_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox RM_IHPSG13_1P_64x64_c2_bm_bist \
+	gatesyn ref --top $(DESIGN_TOP) --names slang $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox RM_IHPSG13_1P_64x64_c2_bm_bist \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }

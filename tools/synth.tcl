@@ -22,7 +22,9 @@ set_clock_gating -cells $synth_clock_gate -min_bits $synth_clock_gate_min_bits
 # Design
 set options {}
 foreach parameter $::env(SYNTH_PARAMETERS) { lappend options -parameter $parameter }
-read_rtl -top $top {*}$options {*}$::env(SYNTH_RTL)
+# Bits of unpacked arrays are named as the open reader names them (by whole-array bit, as in m[31]), so that
+# the sign-off's comparison with the RTL, which reads it that way, pairs every register by name.
+read_rtl -arrays bits -top $top {*}$options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # The resets and scan_mode get an input delay on their clock in place of their asynchronous bound, for synthesis

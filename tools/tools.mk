@@ -9,6 +9,8 @@ SYNTH = gatesyn tools/synth.tcl
 
 # Layout
 PNR = laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
+# The layout steps that need the tool's own commands, as Tcl procedures that the flow calls
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Pictures of a layout, from its DEF
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
