@@ -60,8 +60,8 @@ foreach clock_port {dsp_clk cfg_clk} {
 foreach net $trunk_nets {
     assign_ndr -ndr $trunk_rule -net [$net getName]
 }
-set_net_routing -layers Metal4-Metal5 [lmap net $trunk_nets { $net getName }]
-set_net_routing -layers Metal2-Metal3 [lmap net $leaf_nets { $net getName }]
+layout_net_layers Metal4-Metal5 [lmap net $trunk_nets { $net getName }]
+layout_net_layers Metal2-Metal3 [lmap net $leaf_nets { $net getName }]
 puts "Clock tree: [llength $trunk_nets] trunk nets on Metal4-Metal5, [llength $leaf_nets] leaf nets on Metal2-Metal3"
 
 # Port budgets on the built tree

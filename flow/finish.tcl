@@ -20,7 +20,7 @@ write_verilog -include_pwr_gnd $stem.pg.v
 # Reports on extracted wires
 # The router's checker and the wiring trace run before extraction, which drops the router's patches.
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt
-check_wiring
+layout_check_wiring
 set_extraction_rules_file $kit_dir/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
 report_design_area > $reports/6_final_area.txt

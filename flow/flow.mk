@@ -20,7 +20,7 @@ STAMP_DIR  = $(BUILD_DIR)/stamps
 # Environment of every stage. The constraints pick their derates from the sign-off corner.
 FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) TOOL_THREADS=$(TOOL_THREADS) \
   SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_DIR=$(SYNTH_DIR) PNR_DIR=$(PNR_DIR) \
-  SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+  SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan place cts route final gds FORCE
 
@@ -68,7 +68,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/synth.sum
 $(SYNTH_DIR)/$(DESIGN_TOP).sdc: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Floorplan, scan swap and power grid
-LAYOUT_COMMON = flow/setup.tcl $(SYNTH_DIR)/$(DESIGN_TOP).sdc
+LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_HOOKS) $(SYNTH_DIR)/$(DESIGN_TOP).sdc
 
 $(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Floorplan|Scan,$(PNR))

@@ -11,8 +11,7 @@ set reports $::env(PNR_DIR)/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $kit_dir/IHP_rcx_patterns.rules
 set_extraction_rules_file $rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $rules]
+layout_routed_repair $routed_setup_margin $routed_hold_margin $rules
 check_antennas -report_file $reports/5_3_antennas.txt
 
 write_db $::env(OUTPUT_DB)

@@ -1,6 +1,8 @@
 # Kit views, corners, constraints and grade for every layout stage
 
 source flow/settings.tcl
+# Steps that need the layout tool's own commands: layout_net_layers, layout_routed_repair, layout_check_wiring
+source $::env(LAYOUT_HOOKS)
 
 # Corners
 define_corners {*}[dict keys $corner_libs]
