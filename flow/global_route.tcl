@@ -6,6 +6,8 @@ source flow/setup.tcl
 set reports $::env(PNR_DIR)/reports
 
 # Global routing
+# The router writes a congestion report only where there is congestion, so older reports go first.
+file delete -force $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

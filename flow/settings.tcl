@@ -69,6 +69,8 @@ set rail_width      0.44
 set strap_width     5.0
 set strap_pitch     100.0
 set strap_offset    20.0
+# Columns of cuts in each via stack from a rail up to a TopMetal1 strap
+set rail_via_columns 2
 set sram_strap_width  2.0
 set sram_strap_pitch  20.0
 set sram_strap_offset 6.0
