@@ -702,6 +702,16 @@ at the leaf level. The kit's Liberty limits the fanout of all cells to 8, clock 
 so the 16,330 flops need about 2,050 leaf nets and four levels of buffers above
 them. The port registers hang near the mean clock arrival, since the port budgets count from it.
 
+Synthesis gives each enable one clock gate, however many registers it gates: 267 gates, up to
+768 registers on one gate in a bank's lanes. After global placement the flow splits every gate
+with more than eight sinks into copies that share its clock, enable and test enable, each
+driving one cluster of at most eight nearby sinks (``flow/clock_gates.tcl``), so that the tree
+runs ungated down to the gates and each gate drives one leaf net. Where one gate feeds
+another, the inner one is split first and its copies count as sinks of the outer one, so
+those registers pass two gates at the leaf level. The price is clock power: the buffers above
+the gates now toggle every cycle. The enables fan out to the copies through buffer trees that
+the placement repair builds.
+
 The SRAM clock pins hang on the register tree and are clocked on time or slightly early,
 never late. Their reads have two cycles, and their inputs need up to 1.04 ns of hold at the
 slow corner, which a late clock would make worse. The project's trunk report shows each trunk

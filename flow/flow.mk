@@ -89,7 +89,7 @@ $(PNR_DIR)/1_3_pdn.odb: $(STAMP_DIR)/pdn.sum
 	$(call layout,pdn,$(PNR_DIR)/1_2_scan.odb)
 
 # Placement
-$(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Scan|Placement,$(PNR))
 
 $(PNR_DIR)/2_place.odb: $(STAMP_DIR)/place.sum

@@ -24,6 +24,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 if {$scan_stitch_script ne ""} { source $scan_stitch_script }
 
+# Clock gates at the leaf level
+source flow/clock_gates.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports

@@ -79,6 +79,8 @@ set sram_strap_offset 6.0
 set place_density   0.70
 set place_setup_margin  0.0
 set place_repair_passes 200
+# Sinks of one clock gate at most: each gate drives one leaf cluster, as large as the tree's own
+set clock_gate_sinks 8
 
 # Clock tree
 set cts_cluster_size     8
