@@ -67,8 +67,7 @@ puts "Clock tree: [llength $trunk_nets] trunk nets on Metal4-Metal5, [llength $l
 # Port budgets on the built tree
 # The constraints count port delays from the mean clock arrival, which only exists once the tree is in.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports $free_test_ports]
+read_flow_constraints
 estimate_parasitics -placement
 
 report_clock_skew -digits 3 > $reports/3_cts_skew.txt

@@ -365,8 +365,7 @@ foreach net $held_nets { $net setDoNotTouch 1 }
 # Constraints again
 # The constraints bound the scan ports only where the scan inputs have loads, which they have from here on.
 if {![info exists skip_constraints]} {
-    read_sdc $::env(FUNC_SDC)
-    unset_case_analysis [get_ports $free_test_ports]
+    read_flow_constraints
 }
 
 puts [format "Scan stitch: %d chains of %d to %d flops, lockup latches %d, scan wire %.1f mm (Manhattan)" \

@@ -100,5 +100,8 @@ set antenna_diode        sg13g2_antennanp
 set antenna_margin       30
 set route_hold_margin    0.05
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set routed_setup_margin  0.20
-set routed_hold_margin   0.05
+# The sign-off's slow corner takes the kit's nominal extraction with 1.12 times the capacitance and its fast
+# corner 0.88 times: it read the routed repair's +0.225 ns of setup as +0.037 and its hold margin of 0.05 ns
+# as 0.026 (run R07). The repair aims so much higher.
+set routed_setup_margin  0.35
+set routed_hold_margin   0.08

@@ -26,9 +26,19 @@ if {$::env(INPUT_DB) ne ""} {
 # holds one set, so the fast corner also gets 1.12 on clock cells where 1.09 is asked, which only adds hold
 # pessimism there. Scan shift and mission paths are timed together, so the test controls are left free and
 # repair buffers the scan enable.
-if {![info exists skip_constraints]} {
+# The mission-mode constraints drop the hold check on the idle scan inputs. Shift mode checks it, so the flow
+# takes that exception back once the chains are stitched, and hold repair covers the first flop of each chain.
+proc read_flow_constraints {} {
+    global free_test_ports
     read_sdc $::env(FUNC_SDC)
     unset_case_analysis [get_ports $free_test_ports]
+    set scan_inputs [get_ports -quiet scan_in*]
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
+        unset_path_exceptions -hold -from $scan_inputs
+    }
+}
+if {![info exists skip_constraints]} {
+    read_flow_constraints
 }
 
 # Wire parasitics
