@@ -15,7 +15,7 @@ include tools/xcheck.mk
 
 .PHONY: all model cases check-cases check-model signoff-ci signoff-early signoff signoff-layout ci
 
-all: gds
+all: gds views
 
 # Reference model and its vectors
 check-model:
@@ -83,7 +83,7 @@ ci-clock-tree:
 	  { grep -q '^make:check-clock-tree ' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
 
 # Continuous integration, the README's test command
-ci: check-model check-cases bench signoff-ci gds check-floorplan signoff-layout equiv-final scan-shift xcheck ci-clock-tree check-derates
+ci: check-model check-cases bench signoff-ci gds views check-floorplan signoff-layout equiv-final scan-shift xcheck ci-clock-tree check-derates
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)

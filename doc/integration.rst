@@ -85,20 +85,32 @@ change before hand-off.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database.
+``make views`` builds the hand-off views from the routed database into ``build/views``.
 
-================ ========================================================================
-View             Content
-================ ========================================================================
-GDS              the full layout, merged with the kit's cells and SRAM macros
-LEF              the abstract, with pins, supply straps and obstructions on every layer
-Liberty          a timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
-                 each written in a session with one corner and from constraints without
-                 the input driving cell
-netlist          the final Verilog netlist, with scan stitched
-SPEF             parasitics at each corner
-SDC              the constraints of the functional and the scan shift mode
-trunk report     every clock trunk segment with its layer and width
-================ ========================================================================
+======================================= ==============================================================
+View                                    Content
+======================================= ==============================================================
+``rxdsp.gds``                           the full layout, merged with the kit's cells and SRAM macros
+``rxdsp.lef``                           the abstract, with pins, supply straps and every routing layer
+                                        in use blocked over the die
+``rxdsp_slow_1p08V_125C.lib``,          a timing model at each sign-off corner, each written in a
+``rxdsp_typ_1p20V_25C.lib``,            session that loads that corner alone, from the mission-mode
+``rxdsp_fast_1p32V_m40C.lib``           constraints without the input driving cell and with that
+                                        corner's derates
+``rxdsp.v``                             the final Verilog netlist, with scan stitched, without fillers
+``rxdsp_<corner>.spef``                 parasitics of the routed wires, one file for each corner
+``rxdsp_func.sdc``, ``rxdsp_shift.sdc`` the constraints of the functional and the scan shift mode,
+                                        written out as plain SDC at the slow corner
+======================================= ==============================================================
 
-The block has not been routed yet, so none of these views exists in a checked form.
+A timing model written with several corners loaded takes the slow corner's delays into the
+fast corner's clock-to-output arcs, which would hide hold misses at the top; each corner's
+model therefore comes from its own session. A model written with the input driving cell
+counts that driver into every arc, so the models leave it to the top. The kit gives one set
+of extraction rules, so the three parasitics files hold the same resistances and
+capacitances; the sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the
+fast one, and the top should do the same. The timing models leave out the path exceptions
+with -through or -to (the layout tool warns of it), which makes them tighter, not looser.
+
+The clock trunk report of ``make check-clock-tree`` (``build/check_clock_tree.rpt``) lists
+every clock trunk segment with its layer and width.

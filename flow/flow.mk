@@ -22,7 +22,7 @@ FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) 
   SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_DIR=$(SYNTH_DIR) PNR_DIR=$(PNR_DIR) \
   SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan place cts route final gds FORCE
+.PHONY: synth floorplan place cts route final gds views FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(PNR_DIR)/1_3_pdn.odb
@@ -159,3 +159,32 @@ $(STAMP_DIR)/final_picture.sum: $(PNR_DIR)/6_final.def flow/picture.tcl FORCE
 $(PNR_DIR)/final.png: $(STAMP_DIR)/final_picture.sum
 	$(FLOW_ENV) DEF=$(PNR_DIR)/6_final.def IMAGE=$@ $(VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+
+# Hand-off views
+# One session for each corner's timing model and parasitics (the slow one also writes the abstract and the
+# netlist), and one for each mode's constraints. flow/views.tcl says why.
+VIEWS_DIR    = $(BUILD_DIR)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   = func shift
+VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+               $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc) \
+               $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).gds
+VIEW_INPUTS  = $(PNR_DIR)/6_final.odb flow/views.tcl $(LAYOUT_COMMON)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_INPUTS) $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_DIR)/$(DESIGN_TOP)_slow_1p08V_125C.lib
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb VIEW_KIND=sdc VIEW_CORNER=slow_1p08V_125C VIEW_SDC=$< VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@

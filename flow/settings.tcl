@@ -10,6 +10,11 @@ set corner_libs [dict create \
     slow [list $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
     fast [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]]
 set setup_corner slow
+# Corners of the hand-off timing views, by the sign-off's names; each view is written in a session of its own
+set view_corner_libs [dict create \
+    slow_1p08V_125C [dict get $corner_libs slow] \
+    typ_1p20V_25C   [list $kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit_dir/lib/${sram_cell}_typ_1p20V_25C.lib] \
+    fast_1p32V_m40C [dict get $corner_libs fast]]
 
 # Layout
 set free_test_ports {scan_en scan_mode}

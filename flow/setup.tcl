@@ -5,6 +5,10 @@ source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
 
 # Corners
+# A session that writes a hand-off view loads its one corner alone (VIEW_CORNER)
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner_libs [dict create $::env(VIEW_CORNER) [dict get $view_corner_libs $::env(VIEW_CORNER)]]
+}
 define_corners {*}[dict keys $corner_libs]
 dict for {corner libs} $corner_libs {
     foreach lib $libs { read_liberty -corner $corner $lib }
