@@ -169,20 +169,24 @@ VIEW_MODES   = func shift
 VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc) \
                $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).gds
-VIEW_INPUTS  = $(PNR_DIR)/6_final.odb flow/views.tcl $(LAYOUT_COMMON)
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_INPUTS) $(FUNC_SDC)
+$(STAMP_DIR)/views.sum: $(PNR_DIR)/6_final.odb flow/views.tcl $(LAYOUT_COMMON) $(FUNC_SDC) \
+    $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_TOP)_$(mode).sdc) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS),$(PNR) $(VIEW_CORNERS))
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(STAMP_DIR)/views.sum
 	@mkdir -p $(VIEWS_DIR)
 	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_DIR)/$(DESIGN_TOP)_slow_1p08V_125C.lib
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(STAMP_DIR)/views.sum
 	@mkdir -p $(VIEWS_DIR)
-	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb VIEW_KIND=sdc VIEW_CORNER=slow_1p08V_125C VIEW_SDC=$< VIEWS_DIR=$(VIEWS_DIR) \
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb VIEW_KIND=sdc VIEW_CORNER=slow_1p08V_125C \
+	  VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc VIEWS_DIR=$(VIEWS_DIR) \
 	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(PNR_DIR)/6_final.gds
