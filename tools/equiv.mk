@@ -3,6 +3,7 @@
 #   make equiv                   the synthesized netlist against the RTL
 #   make equiv EQUIV_NETLIST=F   another netlist of the same top, for example the placed one
 #   EQUIV_REMOVE_PORTS=scan_out  outputs that the check leaves out: the scan outputs of a stitched netlist
+#   make equiv-netlists          two netlists of the layout against each other (below)
 #
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the build
 # folder's real path with the reference and the netlist one folder below.
@@ -43,3 +44,32 @@ equiv: $(EQUIV_NETLIST)
 	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -5 equiv.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
+
+# Equivalence of two netlists of the layout, register by register
+#
+#   make equiv-netlists EQUIV_GOLDEN=A.v EQUIV_NETLIST=B.v EQUIV_DIR=D
+#
+# For a netlist whose clock gates were split into copies after synthesis: the registers pair one to one
+# (strict mode), the copies of a clock gate are taken for the gate, and the scan ports are compared too.
+EQUIV_GOLDEN ?=
+
+.PHONY: equiv-netlists
+
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - 'in/golden.v'"; \
+	  echo "  - 'in/net.v'"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: ['dsp_clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -2 equiv.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
