@@ -65,13 +65,19 @@ check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  status=$$?; tail -12 $(BUILD_DIR)/check_derates.log; exit $$status
 
 # Equivalence of the placed and the routed netlist with the RTL
-# The routed netlist has its scan chains stitched, so scan_en is held off and the scan outputs are left out.
-.PHONY: equiv-place equiv-final
+# The stitched netlist, written before the clock gates are split, against the RTL with scan_en held off and
+# the scan outputs left out; then the routed netlist against it, register by register, with the copies of
+# each split clock gate taken for the gate and scan free.
+.PHONY: equiv-place equiv-stitched equiv-final
 equiv-place: $(PNR_DIR)/2_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_DIR=$(BUILD_DIR)/equiv_place EQUIV_REMOVE_PORTS=scan_out
 
-equiv-final: $(PNR_DIR)/6_final.v
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_final.v EQUIV_DIR=$(BUILD_DIR)/equiv_final EQUIV_REMOVE_PORTS=scan_out
+equiv-stitched: $(PNR_DIR)/2_stitched.v
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/2_stitched.v EQUIV_DIR=$(BUILD_DIR)/equiv_stitched EQUIV_REMOVE_PORTS=scan_out
+
+equiv-final: equiv-stitched $(PNR_DIR)/6_final.v
+	$(MAKE) equiv-netlists EQUIV_GOLDEN=$(PNR_DIR)/2_stitched.v EQUIV_NETLIST=$(PNR_DIR)/6_final.v \
+	  EQUIV_DIR=$(BUILD_DIR)/equiv_final
 
 # Own checks with a listed miss
 # A check whose failure has a row in signoff/pending (key make:TARGET) still runs in CI and prints its

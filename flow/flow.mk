@@ -95,7 +95,7 @@ $(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl flow/scan_stitch.t
 $(PNR_DIR)/2_place.odb: $(STAMP_DIR)/place.sum
 	$(call layout,place,$(PNR_DIR)/1_3_pdn.odb)
 
-$(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb
+$(PNR_DIR)/2_place.def $(PNR_DIR)/2_stitched.v: $(PNR_DIR)/2_place.odb
 
 $(STAMP_DIR)/picture.sum: $(PNR_DIR)/2_place.def flow/picture.tcl FORCE
 	$(call stamp,Kit views,$(VIEWER))

@@ -24,6 +24,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 if {$scan_stitch_script ne ""} { source $scan_stitch_script }
 
+# Netlist before the clock gates are split: the equivalence check proves it equal to the RTL, and the routed
+# netlist equal to it
+write_verilog $::env(PNR_DIR)/2_stitched.v
+
 # Clock gates at the leaf level
 source flow/clock_gates.tcl
 
