@@ -6,8 +6,8 @@ Grenadier-RXDSP is delivered to the PHY top as a hard block, ``rxdsp``, with
 TAIL_BANKS = 3. It sits between the AFE wrapper on its west side and the PCS on its east
 side, with the register port and the clocks on its north edge. The block uses every layer
 from Metal1 to TopMetal2 (signals up to Metal5, power on TopMetal1 and TopMetal2), so the
-top routes around it and not over it. Figures that need a routed run are marked "to be
-measured".
+top routes around it and not over it. Measured figures come from the whole sign-off run R08
+(layout of commit d11a5e0) unless another run is named.
 
 Ports and budgets
 =================
@@ -26,16 +26,24 @@ test           north     scan controller        16 ns in and out, shift mode    
 ============== ========= ====================== ================================ ==============
 
 Inputs are timed with an sg13g2_buf_4 driver. The AFE pins sit at mid-height on the west
-edge and the PCS pins at mid-height on the east edge. Exact pin positions are to be
-measured from the routed block.
+edge and the PCS pins at mid-height on the east edge. The exact pin positions are those of
+the abstract (``rxdsp.lef``, see Hand-off views).
 
 Clocks and resets
 =================
 
 dsp_clk (156.25 MHz, from the PHY PLL) and cfg_clk (25 MHz, from the management block) are
 asynchronous to each other and enter on the north edge. In scan shift both run at 40 ns on
-the same ports. The block's clock insertion delay is to be measured, and the top should
-balance its own registers on the AFE and PCS paths against it.
+the same ports. The mean clock arrival at the port registers, from the clock pin, is the
+block's insertion delay; the top should balance its own registers on the AFE and PCS paths
+against it. The timing models carry it.
+
+========== ============================== ============================== ==============================
+clock      slow_1p08V_125C                typ_1p20V_25C                  fast_1p32V_m40C
+========== ============================== ============================== ==============================
+dsp_clk    2.009 ns                       1.311 ns                       0.905 ns
+cfg_clk    0.613 ns                       0.418 ns                       0.303 ns
+========== ============================== ============================== ==============================
 
 dsp_rst_n and cfg_rst_n are active low, asserted asynchronously and released inside the
 block. Each must be held low for at least 4 cfg_clk cycles (160 ns) with both clocks
@@ -64,23 +72,24 @@ strap at both its west and its east end.
 Static drops add up over the levels of the hierarchy, so the chip's budget is shared
 between them. This block's share is 2% of 1.2 V (24 mV) per rail, counted from the straps'
 ends to the cells' rails. The drop of the top's grid up to the straps' ends belongs to the
-top's share and comes in addition. The specification estimates the block's power at
-157 mW at the typical corner and the full rate, and its drop at 9.6 mV per rail.
+top's share and comes in addition. The specification estimated the block's power at
+157 mW at the typical corner and the full rate, and its drop at 9.6 mV per rail; the routed
+block measures far less (below).
 
 =============================== ==================================================
 Figure                          Value
 =============================== ==================================================
-die size                        2562.84 x 1708.56 um, from the floorplan run
-cell count                      110,482 after synthesis, before placement repair
+die size                        2483.46 x 1655.64 um, frozen from run R05
+cell count                      111,181 after synthesis, 138,593 placed and routed
 SRAM macros                     7
-power at the workload           to be measured
-static drop, VDD and VSS        to be measured
-clock insertion delay           to be measured
-scan chain lengths              to be measured
+power at the workload           54.3 mW at the typical corner, 21.9 mW of it clock
+static drop, VDD and VSS        2.0 mV (0.167%) and 1.71 mV (0.142%)
+clock insertion delay           see Clocks and resets
+scan chain lengths              16 chains of 1,020 or 1,021 flops
 =============================== ==================================================
 
-The die size follows from the placed area and is frozen with the outline, so it can still
-change before hand-off.
+The outline is frozen, so the die size stays as it is unless an RTL change with its own
+reason needs more room.
 
 Hand-off views
 ==============

@@ -777,6 +777,8 @@ unjudged. On the routed layout three more project checks run: a scan shift simul
 through all sixteen chains (``make scan-shift``), a short four-state simulation in which no
 output is unknown in or after reset (``make xcheck``), and the clock trunk report
 (``make check-clock-tree``). Each was seen to fail on a bad input, and run R05 lists them.
+The equivalence check proves the routed netlist equal to the RTL in two steps, through the
+netlist written before the clock gates are split (``make equiv-final``, run R08).
 
 Known weaknesses
 ----------------
@@ -792,6 +794,10 @@ them keep random start values. Silicon applies the asynchronous reset by its lev
 leave synthesis as it is. Turning inferred gating off would cure the plain simulation for
 2.4% more cells.
 
-The clock trunk report still fails on 40 of the 1,295 trunk nets, and global routing ends
-with a few gcell edges over the capacity held back for the detailed router. Both are open
-and described in run R05.
+The clock trunk report still fails on 66 of the 4,276 trunk nets: each has a short piece on
+Metal2 or Metal3 at a buffer pin where another trunk net's Metal4 wire crosses the pin's
+column. Global routing ends with one gcell edge one track over the capacity held back for the
+detailed router. Both are open and described in run R08.
+
+Splitting the clock gates to the leaf level raised the clock's share of the workload's power
+from 8.9 mW to 21.9 mW (runs R07 and R08).

@@ -17,4 +17,5 @@ R05   03c49a9     3      routed     +0.122   0.000     +0.081    16 edges   0   
 R06A  03c49a9     3      sign-off   -0.0065  -0.0065   +0.0015   -          0     (62%)                       R06-whole-signoff
 R06B  b989704     3      sign-off   +0.092   0.000     +0.025    30 edges   0     2,482,528 (62%)             R06-whole-signoff
 R07   597ad06     3      sign-off   +0.037   0.000     +0.005    0 edges    0     2,484,825 (62%)             R07-whole-signoff
+R08   d11a5e0     3      sign-off   +0.119   0.000     +0.058    1 edge     0     2,543,073 (63%)             R08-whole-signoff
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

@@ -8,22 +8,24 @@ error. It takes one 10-bit ADC sample and one transmit symbol every second cycle
 seven 64x64 SRAMs, to be closed for AEC-Q100 Grade 1 with the aging derates of the
 specification.
 
-![Routed design, layout of run R06B](runs/final.png)
+![Routed design, layout of run R08](runs/final.png)
 
 The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review
 table `doc/design_review.rst` and the notes for chip integration `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. The flow takes it from RTL to GDS at full size. The whole
-sign-off run in both modes at all three corners (run R06A, layout of commit 03c49a9) passed 26
-checks, DRC, LVS, IR drop, power, gate simulation and routing among them, and failed four:
-one setup endpoint 6.5 ps short, a crossing entry that matched nothing, the sign-off's
-register-by-register comparison with the RTL, and the missing run record. The first two are
-fixed in the flow of commit b989704, whose layout passes the sign-off's slack, crossings,
-clocks and electrical checks (run R06B). The other two stand in `signoff/pending` with the
-trunk report's miss. The figures below name their run; `runs/table.rst` gives the commit of
-each.
+**SIGNOFF PASS** on the layout of commit d11a5e0 (run R08: `signoff run signoff/rxdsp.toml
+--record`, every check, both modes, slow, typical and fast corners, the workload's power and
+the static IR drop): 29 checks passed; frozen, rebuilt, levels and faults had nothing to judge
+and record wrote `runs/signoff.csv`. The later commits up to this README's leave that layout as
+it is (the same final DEF, netlist and GDS). The figures below name their run;
+`runs/table.rst` gives the commit of each, and `runs/R08-whole-signoff.rst` holds the report's
+lines.
+
+Two targets that the sign-off does not measure are still open, each with its figure below:
+the project's clock trunk report (66 of 4,276 trunk nets fail) and global routing (one gcell
+edge one track over the capacity held back for detailed routing, none over its tracks).
 
 **RTL freeze.** The RTL is frozen at commit d9a179a, the last change under `rtl/`. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its
@@ -38,58 +40,64 @@ no flat-timing script across partitions is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 symbol in 2 cycles | 2.0 cycles per symbol | bench, workload run |
-| latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | bench, every traffic run |
-| size | about 108,000 cells | 111,188 cells after synthesis, 109,215 without buffers and ties | R05 |
-| setup, slow corner, aging derates | WNS >= 0 | -0.0065 ns on one endpoint (R06A); +0.092 ns (R06B) | R06A, R06B |
-| hold, all corners | >= 0 | +0.0015 ns (R06A), +0.025 ns (R06B), worst in shift mode | R06A, R06B |
-| starting utilization | 60% | 60.0% at placement, 62% routed | R05 |
+| throughput | 1 symbol in 2 cycles | 2.0 cycles per symbol | R08 (bench, workload run) |
+| latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | R08 (bench, every traffic run) |
+| size | about 108,000 cells | 111,181 cells after synthesis, 109,208 without buffers and ties | R08 |
+| setup, slow corner, aging derates | WNS >= 0 | +0.119 ns | R08 |
+| hold, all corners | >= 0 | +0.058 ns (mission mode, fast corner); shift mode +0.080 ns | R08 |
+| starting utilization | 60% | 60.0% at placement (R05); 63.3% routed | R05, R08 |
 | outline | 1.5:1, long east-west | 2483.46 x 1655.64 um | R05 |
-| transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes | R06A, R06B |
-| clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | leaves clean; 40 of 1,295 trunk nets fail (listed in signoff/pending) | R05, R06B |
-| global routing | no overflow | 30 gcell edges over the capacity held back for detailed routing, none over its tracks | R06B |
-| detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R06A |
-| DRC, LVS | clean | pass | R06A |
-| static IR drop | 2% per rail | 0.106% (1.27 mV), fed over the TopMetal2 pins | R06A |
-| power, workload | reported | 41.0 mW (clock 8.8 mW) | R06A |
-| equivalence | routed netlist equal to RTL | proved by the project's check (scan held off, scan outputs removed); the sign-off's rtl check fails to pair registers by name (pending) | R05, R06A, R06B |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R06A |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | R06A |
-| gate-level simulation | bench passes from random starts | 24 of 24 | R06A |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on slack, crossings, rtl and record (R06A); slack and crossings pass in R06B | R06A, R06B |
+| transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes | R08 |
+| clock skew at port registers, clock slew | sign-off limits | 0.052 ns (dsp_clk, slow), 126 ps | R08 |
+| clock gates at the leaf level | each gate drives one leaf net | 1,903 gates of at most 8 sinks (267 from synthesis, split after placement) | R08 |
+| clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | leaves clean; 66 of 4,276 trunk nets fail (listed in signoff/pending) | R08 |
+| global routing | no overflow | no edge over its tracks; 1 gcell edge one track over the capacity held back for detailed routing | R08 |
+| detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R08 |
+| DRC, LVS | clean | pass | R08 |
+| static IR drop | 2% per rail | 0.167% VDD (2.0 mV), 0.142% VSS, fed over the TopMetal2 pins | R08 |
+| power, workload | reported | 54.3 mW (clock 21.9 mW) | R08 |
+| equivalence with the RTL | routed netlist equal to RTL | proved by the project's check in two steps (RTL to the netlist before the clock gate split, then to the routed netlist); the sign-off's rtl check passes (15,660 registers proved, the rest over 64 random runs with no difference) | R08 |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R08 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | R08 |
+| gate-level simulation | bench passes from random starts | 24 of 24 | R08 |
+| scan | 16 chains within one flop, shift through each | 1,020 to 1,021 flops; every chain shifts | R08 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` | R08 |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS | R08 |
 
 ## Closed and open
 
 Closed: the specification and review table, the reference model and its vectors, the full
 RTL (frozen), the testbench with twelve runs, constraints by mode, the flow from RTL to GDS
-(scan stitching, clock trees, routing, routed repair, fill, GDS), the project's own checks
-(derates, floorplan, scan shift, four-state outputs, clock trunks), coverage in CI, and
-equivalence of the routed netlist with the RTL.
+(scan stitching, leaf-level clock gates, clock trees, routing, routed repair, fill, GDS), the
+hand-off views, the project's own checks (derates, floorplan, scan shift, four-state outputs,
+clock trunks), coverage in CI, and a whole sign-off run that passes (R08).
 
 Open:
 
-- The sign-off's rtl check pairs registers by name and fails on 2,185 of 6,220 paired
-  registers, with about 10,000 unpaired on each side, where synthesis merged and renamed
-  registers of the banks. The project's equivalence check proves the routed netlist equal
-  to the RTL. Synthesis should keep every register by name before the next whole run
-  (signoff/pending).
-- No whole run has been made with `--record`, so `runs/signoff.csv` is missing
-  (signoff/pending). The layout of b989704 has had only the partial run R06B.
-- The trunk report fails on 40 trunk nets: the dsp_clk port net keeps 16.8 um at minimum
-  width near its pin, and 39 trunk nets reach a buffer pin through 1 to 6 um of Metal2 or
-  Metal3 (signoff/pending, run R05).
-- Global routing ends with gcell edges over the capacity held back for the detailed router
-  (all with free tracks), at the mouth of the history band between the bank-0 and bank-1
-  macros. Widening that band and lowering the adjustments did not clear it.
-- The clock gates stand where the RTL puts them, many high in the tree, and not at the
-  leaves as the plan has them. The SRAM clocks fall within the registers' spread, not early.
+- The project's trunk report fails on 66 of 4,276 trunk nets: each has one or two pieces of
+  up to 5.7 um on Metal2 or Metal3 at a buffer pin. On the case read in run R08 another trunk
+  net's Metal4 wire runs over the pin's column, and the router steps along Metal3 to a free
+  Metal4 track (signoff/pending). Splitting the clock gates tripled the trunk nets, and the
+  count rose from 30 (R07) with them.
+- Global routing ends with one gcell edge one track over the capacity held back for the
+  detailed router (none over its tracks), in the dense logic of the west column. Tried:
+  routability-driven placement and narrow rail via stacks (which cleared it before the clock
+  gates were split, R07), more passes of the incremental update, 0.60 on Metal2 (still one
+  edge), and a placement density of 0.65 (clear, but setup fell to +0.206 ns in the layout's
+  own timing, too little for the sign-off's extraction).
+- The project's equivalence check proves the routed netlist equal to the RTL in two steps,
+  through the netlist written before the clock gates are split. In one step, with the 1,636
+  gate copies to place, it had no verdict after 2,340 s.
+- Splitting the clock gates costs power: the tree above the gates toggles every cycle. The
+  workload's power rose from 41.1 mW (R07) to 54.3 mW, and the clock's share from 8.9 to
+  21.9 mW.
+- The SRAM clocks fall within the registers' spread, not early.
 - scan_en is held by case analysis in both modes, so its buffer tree is not timed after
   routing.
 - A plain two-state gate simulation from a random start fails where a reset is held from
   power-up (the inferred clock gates stay shut); the sign-off's gate simulation, which
   applies such a reset, passes. See the plan's known weaknesses.
 - Seven mutant survivors, read in `runs/R03-ci-checks.rst`, still want better tests.
-- Hand-off views (LEF, Liberty per corner, SPEF) are not written yet.
 
 ## Tools
 
@@ -108,6 +116,7 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make scan-shift        # shift through every scan chain of the routed netlist
     make xcheck            # four-state check of the outputs after reset
     make check-clock-tree  # the clock trunk report
-    make signoff           # the whole sign-off run (about an hour)
+    make views             # the hand-off views in build/views
+    make signoff           # the whole sign-off run (about half an hour)
 
 The build folder `build/` is made by the flow; keep it out of the repository.
