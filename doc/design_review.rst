@@ -8,7 +8,7 @@ specification and the interface document now carry. DR-01 to DR-12 come from the
 the architecture, and DR-13 to DR-17 from a second review of the specification. The last
 column names the testbench run or run record that shows the fix. The testbench runs named
 there pass in the sign-off's bench check at three banks. Entries that need a layout run
-that does not exist yet are marked planned.
+that does not exist yet are marked planned; those that a routed run now covers name it.
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +104,18 @@ that does not exist yet are marked planned.
      - Reads are issued one step ahead and captured two edges after the macro's A_CLK edge,
        straight into the lane copies, under a two-cycle multicycle written from A_CLK. No
        macro is read in the cycle after a read.
-     - the SRAM wrapper's assertion in every run, and a run record of the routed timing of
-       every SRAM read path at the slow corner (planned)
+     - the SRAM wrapper's assertion in every run, and run R08, whose sign-off slack check
+       times every SRAM read path in both modes at all three corners and passes (worst
+       setup +0.119 ns, on an FFE sum, not on a read)
    * - DR-11. Clocking the SRAMs late on purpose makes their input hold worse (A_DIN needs
        1.04 ns at the slow corner), and every 0.5 ns of lateness adds a delay cell on about
        134 pins of each macro.
      - medium
      - The SRAM clocks are on time or slightly early, and the hold cells on the macro inputs
        are counted in the bank area.
-     - run record of the routed hold at the slow and fast corners with the count of hold
-       buffers (planned)
+     - run R08: routed hold at the SRAM data inputs +0.197 ns (slow) and +0.058 ns (fast, the
+       block's worst), with 1,596 hold cells in the whole block. The SRAM clocks are within
+       the registers' spread, not early; that part is open (README).
    * - DR-12. Metal4 is obstructed over the whole macro and Metal5 runs east-west, so a
        clock spine along the center line over the macro walls can neither branch nor hold a
        buffer, and the history band is boxed in.
@@ -121,8 +123,9 @@ that does not exist yet are marked planned.
      - The spine runs north-south on Metal4 along the east side of the west column, with
        Metal5 branches into each band, buffered there. History words are pipelined through
        the west column.
-     - run record of the clock tree with the trunk report, and a routed design with no
-       overflow at the walls (both planned)
+     - run R08: the trunk report passes on 4,210 of 4,276 trunk nets (open, signoff/pending);
+       global routing ends with one gcell edge one track over the held-back capacity, in the
+       west column and not at the walls
    * - DR-13. Only a lower bound was set on the FIFO depth (no underflow). A larger depth
        makes x[n] older than the newest symbol whose echo is in sample n, so the newest
        echo falls outside the canceller's taps.
@@ -138,7 +141,7 @@ that does not exist yet are marked planned.
      - Each domain takes the other's reset only through a two-flop synchronizer, as a
        synchronous clear of its own half of each handshake. Held data is not reset, and the
        control registers are sent again after either reset.
-     - ``+test=resets``, and the sign-off crossing check (planned)
+     - ``+test=resets``, and the sign-off crossing check, which passes in runs R07 and R08
    * - DR-15. A dsp reset during a register access can hang the port, because the
        acknowledge would have to come from a side that no longer knows the request.
      - high
