@@ -59,6 +59,13 @@ check-clock-tree: $(PNR_DIR)/6_final.def
 	  status=$$?; grep -m 20 -E "^(trunk|leaf) .*FAIL:" $(BUILD_DIR)/check_clock_tree.log; \
 	  grep -E "^clock |^(trunk|leaf) (nets|wire)|^CLOCK TREE" $(BUILD_DIR)/check_clock_tree.log; exit $$status
 
+# Clock arrival at each SRAM against the registers' spread (a report, not a check)
+.PHONY: report-sram-clocks
+report-sram-clocks: $(PNR_DIR)/6_final.odb
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc $(PNR) scripts/sram_clock_arrivals.tcl \
+	  > $(BUILD_DIR)/sram_clocks.log 2>&1 || { tail -20 $(BUILD_DIR)/sram_clocks.log; exit 1; }
+	@grep -E "^dsp_clk flops|A_CLK" $(BUILD_DIR)/sram_clocks.log
+
 check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v KIT_DIR=$(KIT_DIR) \
 	  sta -no_init -exit scripts/check_derates.tcl > $(BUILD_DIR)/check_derates.log 2>&1; \

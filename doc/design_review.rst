@@ -114,8 +114,9 @@ that does not exist yet are marked planned; those that a routed run now covers n
      - The SRAM clocks are on time or slightly early, and the hold cells on the macro inputs
        are counted in the bank area.
      - run R08: routed hold at the SRAM data inputs +0.197 ns (slow) and +0.058 ns (fast, the
-       block's worst), with 1,596 hold cells in the whole block. The SRAM clocks are within
-       the registers' spread, not early; that part is open (README).
+       block's worst), with 1,596 hold cells in the whole block. The SRAM clocks arrive 48 to
+       145 ps before the dsp_clk flops' median (``make report-sram-clocks``), though the tree
+       builder is not told to keep them so.
    * - DR-12. Metal4 is obstructed over the whole macro and Metal5 runs east-west, so a
        clock spine along the center line over the macro walls can neither branch nor hold a
        buffer, and the history band is boxed in.

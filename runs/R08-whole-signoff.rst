@@ -77,6 +77,18 @@ Project checks on the same layout
   a pin at x = 2163.84 um, where the Metal4 wire of clknet_leaf_218_dsp_clk runs over the
   pin's column from y = 252.6 to 273.8 um; the router stepped three tracks west to a free
   Metal4 track.
+- ``make report-sram-clocks`` (commit after 86561f3, same layout), slow corner on the
+  layout's own extraction::
+
+      dsp_clk flops: 16128 clock pins, earliest 1.882 ns, median 2.044 ns, latest 2.187 ns
+      g_bank[0].u_bank.u_acc_ram.u_macro/A_CLK      1.947 ns, -97 ps against the median
+      g_bank[0].u_bank.u_coef_ram.u_macro/A_CLK     1.996 ns, -48 ps against the median
+      g_bank[1].u_bank.u_acc_ram.u_macro/A_CLK      1.904 ns, -140 ps against the median
+      g_bank[1].u_bank.u_coef_ram.u_macro/A_CLK     1.947 ns, -97 ps against the median
+      g_bank[2].u_bank.u_acc_ram.u_macro/A_CLK      1.992 ns, -52 ps against the median
+      g_bank[2].u_bank.u_coef_ram.u_macro/A_CLK     1.899 ns, -145 ps against the median
+      u_tx_history.u_hist_ram.u_macro/A_CLK         1.985 ns, -59 ps against the median
+
 - Global routing: no gcell edge over capacity at its first pass; after the repair on global
   routes, one edge one track over the capacity held back for detailed routing, with free
   tracks, at (475.2, 396.0) um in the west column's unnamed logic (capacity 19 tracks, 20

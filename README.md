@@ -49,6 +49,7 @@ no flat-timing script across partitions is needed.
 | outline | 1.5:1, long east-west | 2483.46 x 1655.64 um | R05 |
 | transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes | R08 |
 | clock skew at port registers, clock slew | sign-off limits | 0.052 ns (dsp_clk, slow), 126 ps | R08 |
+| SRAM clocks | on time or slightly early, never late | 48 to 145 ps before the dsp_clk flops' median (2.044 ns, slow corner, layout's extraction) | R08 (`make report-sram-clocks`) |
 | clock gates at the leaf level | each gate drives one leaf net | 1,903 gates of at most 8 sinks (267 from synthesis, split after placement) | R08 |
 | clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | leaves clean; 66 of 4,276 trunk nets fail (listed in signoff/pending) | R08 |
 | global routing | no overflow | no edge over its tracks; 1 gcell edge one track over the capacity held back for detailed routing | R08 |
@@ -91,7 +92,9 @@ Open:
 - Splitting the clock gates costs power: the tree above the gates toggles every cycle. The
   workload's power rose from 41.1 mW (R07) to 54.3 mW, and the clock's share from 8.9 to
   21.9 mW.
-- The SRAM clocks fall within the registers' spread, not early.
+- The SRAM clocks come out 48 to 145 ps before the registers' median arrival, as the plan
+  asks, but the tree builder is not told to keep them so; a later layout may differ, and
+  `make report-sram-clocks` shows it.
 - scan_en is held by case analysis in both modes, so its buffer tree is not timed after
   routing.
 - A plain two-state gate simulation from a random start fails where a reset is held from
@@ -117,6 +120,7 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make xcheck            # four-state check of the outputs after reset
     make check-clock-tree  # the clock trunk report
     make views             # the hand-off views in build/views
+    make report-sram-clocks  # clock arrival at each SRAM against the registers
     make signoff           # the whole sign-off run (about half an hour)
 
 The build folder `build/` is made by the flow; keep it out of the repository.
