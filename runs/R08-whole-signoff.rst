@@ -77,7 +77,7 @@ Project checks on the same layout
   a pin at x = 2163.84 um, where the Metal4 wire of clknet_leaf_218_dsp_clk runs over the
   pin's column from y = 252.6 to 273.8 um; the router stepped three tracks west to a free
   Metal4 track.
-- ``make report-sram-clocks`` (commit after 86561f3, same layout), slow corner on the
+- ``make report-sram-clocks`` (added after the run, same layout), slow corner on the
   layout's own extraction::
 
       dsp_clk flops: 16128 clock pins, earliest 1.882 ns, median 2.044 ns, latest 2.187 ns
