@@ -83,11 +83,13 @@ Open:
 - Global routing ends with one gcell edge one track over the capacity held back for the
   detailed router (none over its tracks), in the dense logic of the west column. Tried:
   routability-driven placement and narrow rail via stacks (which cleared it before the clock
-  gates were split, R07); then, each on the split-gate layout and each still ending with one
-  edge somewhere else, three more passes of the incremental update, a full new route after the
-  repair, 0.60 held back on Metal2 and 0.10 on Metal4; and a placement density of 0.65, which
-  cleared it but left setup at +0.206 ns in the layout's own timing, too little for the
-  sign-off's extraction.
+  gates were split, R07); then, on the split-gate layout, three more passes of the
+  incremental update, a full new route after the repair and 0.10 held back on Metal4, each
+  still ending with one edge somewhere else; 0.60 held back on Metal2, which ended clean
+  with the earlier repair margins and with one edge with the final ones; and a placement
+  density of 0.65, which cleared it but left setup at +0.206 ns in the layout's own timing,
+  too little for the sign-off's extraction. The edge moves from run to run, one track over,
+  always with free tracks.
 - The project's equivalence check proves the routed netlist equal to the RTL in two steps,
   through the netlist written before the clock gates are split. In one step, with the 1,636
   gate copies to place, it had no verdict after 2,340 s.
