@@ -44,5 +44,8 @@ for cell in list(layout.top_cells()):
     if cell.name != top:
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(gds_file)
+# No time stamps in the library and cell headers, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file} with {len(used)} cell kinds")

@@ -19,7 +19,8 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 --record`, every check, both modes, slow, typical and fast corners, the workload's power and
 the static IR drop): 29 checks passed; frozen, rebuilt, levels and faults had nothing to judge
 and record wrote `runs/signoff.csv`. The later commits up to this README's leave that layout as
-it is (the same final DEF, netlist and GDS). The figures below name their run;
+it is: the same final DEF and netlist, and the same GDS records but for the date fields, which
+the GDS no longer carries. The figures below name their run;
 `runs/table.rst` gives the commit of each, and `runs/R08-whole-signoff.rst` holds the report's
 lines.
 
