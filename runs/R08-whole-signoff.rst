@@ -76,7 +76,9 @@ Project checks on the same layout
   clknet_4_10__f_dsp_clk of a layout with the same flow, the piece is 1.44 um of Metal3 beside
   a pin at x = 2163.84 um, where the Metal4 wire of clknet_leaf_218_dsp_clk runs over the
   pin's column from y = 252.6 to 273.8 um; the router stepped three tracks west to a free
-  Metal4 track.
+  Metal4 track. The tree builder put an inverter behind 1,880 of the 1,903 gates, so 3,535
+  of the trunk nets are the short nets from a gate to its inverter; 19 of the failing nets are
+  such nets, and 47 are nets of the tree's last level that feed the gates.
 - ``make report-sram-clocks`` (added after the run, same layout), slow corner on the
   layout's own extraction::
 

@@ -80,7 +80,13 @@ Open:
   up to 5.7 um on Metal2 or Metal3 at a buffer pin. On the case read in run R08 another trunk
   net's Metal4 wire runs over the pin's column, and the router steps along Metal3 to a free
   Metal4 track (signoff/pending). Splitting the clock gates tripled the trunk nets, and the
-  count rose from 30 (R07) with them.
+  count rose from 30 (R07) with them: the tree builder puts an inverter behind 1,880 of the
+  1,903 gates (the kit's only gate cell is of size 1), so each short net from a gate to its
+  inverter is trunk too (3,535 of the 4,276). Of the 66 failing nets, 47 are the tree's last
+  level feeding the gates and 19 such nets behind a gate. Halving the trunk spacing gave 67.
+  Four sinks a gate in place of eight gave 34 failing nets but 3,807 gates, more clock power
+  in the layout's own estimate and five edges over capacity in global routing, so it was not
+  taken.
 - Global routing ends with one gcell edge one track over the capacity held back for the
   detailed router (none over its tracks), in the dense logic of the west column. Tried:
   routability-driven placement and narrow rail via stacks (which cleared it before the clock
