@@ -91,3 +91,8 @@ max = 12.0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0.0
+
+# Outline frozen at RTL freeze: the placed area at 60% starting utilization, 1.5:1 (2483.46 x 1655.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4111716.0
