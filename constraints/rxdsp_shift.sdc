@@ -44,9 +44,9 @@ set_max_transition 0.8 [current_design]
 set_max_transition -clock_path 0.4 [all_clocks]
 
 # Test controls
-# Shift: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers and holds every SRAM's A_MEN low
+# Test mode bypasses the reset synchronizers and holds every SRAM's A_MEN low. scan_en stays free: it is timed
+# below as a test input, so its tree to every scan flop and clock gate gets its checks, and the functional paths
+# are timed at the shift clock as well.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drivers
@@ -89,7 +89,7 @@ set_output_delay {*}$cfg_outside -max 16.0 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
 # Scan ports
-set scan_inputs [get_ports scan_in*]
+set scan_inputs [get_ports {scan_in* scan_en}]
 set_input_delay {*}$dsp_outside -max 16.0 $scan_inputs
 set_input_delay {*}$dsp_outside -min 0.0 $scan_inputs
 set_output_delay {*}$dsp_outside -max 16.0 $scan_outputs
