@@ -31,22 +31,55 @@ check-cases:
 	diff -r tests/cases $(BUILD_DIR)/cases --exclude=README.rst
 
 # Sign-off
+SIGNOFF_CORES ?= $(TOOL_THREADS)
+SIGNOFF_RUN = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 
+# Constraints and taps on the placed design
 signoff-early: $(PNR_DIR)/2_place.def
-	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def --out $(BUILD_DIR)/signoff/early
-
-signoff:
-	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full
+	$(SIGNOFF_RUN) --early $(PNR_DIR)/2_place.def --out $(BUILD_DIR)/signoff/early
 
 # The layout's checks of the whole run, on the routed design; the checks on files that only the flow makes
 SIGNOFF_LAYOUT = placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
 signoff-layout: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
-	signoff run signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout
+	$(SIGNOFF_RUN) --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout
+
+# Whole sign-off and the project's own checks
+# Every step runs to the end before the verdict. The sign-off judges its own pending rows and says SIGNOFF
+# OPEN when all that failed is listed. An own check's failure passes only if signoff/pending has a row whose
+# key is the make target.
+SIGNOFF_OWN  = scan-shift xcheck check-floorplan check-derates check-clock-tree check-sram-clocks check-views
+SIGNOFF_FULL = $(SIGNOFF_RUN) --out $(BUILD_DIR)/signoff/full
+SIGNOFF_LOG  = $(BUILD_DIR)/signoff/full.log
+
+signoff: all
+	@mkdir -p $(BUILD_DIR)/signoff
+	@{ $(SIGNOFF_FULL) 2>&1; echo "signoff exit $$?"; } | tee $(SIGNOFF_LOG)
+	@failed=0; summary=$(BUILD_DIR)/signoff/summary.txt; \
+	code=$$(sed -n 's/^signoff exit //p' $(SIGNOFF_LOG) | tail -n 1); \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 | cut -d ' ' -f 1,2); \
+	case "$$code $$verdict" in \
+	  "0 SIGNOFF PASS") result=pass ;; \
+	  "0 SIGNOFF OPEN") result="fail, listed in signoff/pending (SIGNOFF OPEN)" ;; \
+	  *) result="FAIL ($${verdict:-no verdict}, exit $$code)"; failed=1 ;; \
+	esac; \
+	printf '%-18s %s\n' "signoff run" "$$result" > $$summary; \
+	for check in $(SIGNOFF_OWN); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    result=pass; grep -q "^$$check[[:space:]]" signoff/pending && result="pass (its row in signoff/pending can go)"; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending; then result="fail, listed in signoff/pending"; \
+	  else result=FAIL; failed=1; fi; \
+	  printf '%-18s %s\n' $$check "$$result" >> $$summary; \
+	done; \
+	echo; echo "Sign-off summary"; cat $$summary; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: pass, no failure outside signoff/pending"
 
 # Own checks
-.PHONY: check-floorplan check-derates check-clock-tree
+.PHONY: check-floorplan check-derates check-clock-tree check-views
 
 check-floorplan: $(PNR_DIR)/2_place.def
 	DEF=$(PNR_DIR)/2_place.def TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) \
@@ -59,17 +92,40 @@ check-clock-tree: $(PNR_DIR)/6_final.def
 	  status=$$?; grep -m 20 -E "^(trunk|leaf) .*FAIL:" $(BUILD_DIR)/check_clock_tree.log; \
 	  grep -E "^clock |^(trunk|leaf) (nets|wire)|^CLOCK TREE" $(BUILD_DIR)/check_clock_tree.log; exit $$status
 
-# Clock arrival at each SRAM against the registers' spread (a report, not a check)
-.PHONY: report-sram-clocks
-report-sram-clocks: $(PNR_DIR)/6_final.odb
-	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc $(PNR) scripts/sram_clock_arrivals.tcl \
-	  > $(BUILD_DIR)/sram_clocks.log 2>&1 || { tail -20 $(BUILD_DIR)/sram_clocks.log; exit 1; }
-	@grep -E "^dsp_clk flops|A_CLK" $(BUILD_DIR)/sram_clocks.log
+# Clock arrival at each SRAM against the dsp_clk registers' median, slow corner
+.PHONY: check-sram-clocks report-sram-clocks
+SRAM_CLOCKS_DB ?= $(PNR_DIR)/6_final.odb
+check-sram-clocks: $(SRAM_CLOCKS_DB)
+	$(FLOW_ENV) INPUT_DB=$(SRAM_CLOCKS_DB) FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc $(PNR) scripts/check_sram_clocks.tcl \
+	  > $(BUILD_DIR)/check_sram_clocks.log 2>&1; \
+	  status=$$?; grep -E "^dsp_clk registers|A_CLK|^SRAM CLOCKS" $(BUILD_DIR)/check_sram_clocks.log; \
+	  grep -q "^SRAM CLOCKS PASS" $(BUILD_DIR)/check_sram_clocks.log && exit $$status; \
+	  grep -q "^SRAM CLOCKS FAIL" $(BUILD_DIR)/check_sram_clocks.log || \
+	    { tail -20 $(BUILD_DIR)/check_sram_clocks.log; echo "SRAM CLOCKS FAIL: no verdict, exit $$status"; }; exit 1
+
+report-sram-clocks: check-sram-clocks
 
 check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v KIT_DIR=$(KIT_DIR) \
 	  sta -no_init -exit scripts/check_derates.tcl > $(BUILD_DIR)/check_derates.log 2>&1; \
 	  status=$$?; tail -12 $(BUILD_DIR)/check_derates.log; exit $$status
+
+# Checks of the hand-off views, to come; until then the target fails
+check-views:
+	@echo "check-views: no view check yet"; exit 1
+
+# Trunk report among the hand-off views
+# The view is written whatever the report finds, and check-clock-tree gives the verdict. A run that ends
+# without the report's summary line fails.
+CLOCK_TREE_VIEW = $(VIEWS_DIR)/$(DESIGN_TOP)_clock_tree.rpt
+views: $(CLOCK_TREE_VIEW)
+
+$(CLOCK_TREE_VIEW): $(PNR_DIR)/6_final.def scripts/check_clock_tree.tcl
+	@mkdir -p $(VIEWS_DIR)
+	DEF=$(PNR_DIR)/6_final.def REPORT=$@ KIT_DIR=$(KIT_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(VIEWS_DIR)/clock_tree.log 2>&1; \
+	  tail -n 1 $@ 2>/dev/null | grep -qE '^CLOCK TREE (PASS|FAIL: [0-9]+ nets(, [0-9]+ clocks)?)$$' || \
+	  { rm -f $@; tail -20 $(VIEWS_DIR)/clock_tree.log; exit 1; }
 
 # Equivalence of the placed and the routed netlist with the RTL
 # The stitched netlist, written before the clock gates are split, against the RTL with scan_en held off and
@@ -87,16 +143,17 @@ equiv-final: equiv-stitched $(PNR_DIR)/6_final.v
 	  EQUIV_DIR=$(BUILD_DIR)/equiv_final
 
 # Own checks with a listed miss
-# A check whose failure has a row in signoff/pending (key make:TARGET) still runs in CI and prints its
+# A check whose failure has a row in signoff/pending (key TARGET) still runs in CI and prints its
 # result, but that failure alone does not stop CI. Any other failure does. A key that does not start
 # with the design's name is the project's own: the sign-off reads only rows that name one of its checks.
 .PHONY: ci-clock-tree
 ci-clock-tree:
 	@$(MAKE) --no-print-directory check-clock-tree || \
-	  { grep -q '^make:check-clock-tree ' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
+	  { grep -q '^check-clock-tree[[:space:]]' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
 
 # Continuous integration, the README's test command
-ci: check-model check-cases bench signoff-ci gds views check-floorplan signoff-layout equiv-final scan-shift xcheck ci-clock-tree check-derates
+ci: check-model check-cases bench signoff-ci gds views check-floorplan signoff-early signoff-layout equiv-final scan-shift xcheck \
+    ci-clock-tree check-derates check-sram-clocks
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)
