@@ -67,8 +67,8 @@
       "+test=registers",
       "+test=freeze",
       "+test=fifo",
-      "+test=tone",
-      "+test=saturation",
+      "+test=tone,saturation,limits",
+      "+test=depth",
       "+test=bursts +verilator+rand+reset+2 +verilator+seed+7",
       "+test=dsp_reset +verilator+rand+reset+2 +verilator+seed+19"
     ]

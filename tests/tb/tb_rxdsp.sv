@@ -4,7 +4,7 @@
 module tb_rxdsp;
 
   // Limits of the vector files
-  localparam int MAX_SYMBOLS = 8192;
+  localparam int MAX_SYMBOLS = 9216;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_COEFS = 60 + 128 * 5;
   localparam logic [31:0] UNLOADED = 32'hDEAD_BEEF;
@@ -109,6 +109,7 @@ module tb_rxdsp;
 
   // Run selection
   string test_name;
+  string test_now;
   string cases_dir;
   real dsp_period;
   real watchdog_us;
@@ -378,6 +379,7 @@ module tb_rxdsp;
 
   expect_t decision_queue [$];
   expect_t error_queue [$];
+  int observed_error [0:MAX_SYMBOLS-1];
   logic [5:0] gain_expected;
   bit checking;
   int latency_min;
@@ -425,6 +427,7 @@ module tb_rxdsp;
             if (afe_slicer_error !== item.error)
               fail($sformatf("symbol %0d: afe_slicer_error %0d, expected %0d", item.index,
                              $signed(afe_slicer_error), $signed(item.error)));
+            observed_error[item.index] = int'($signed(afe_slicer_error));
           end
         end
 
@@ -960,9 +963,10 @@ module tb_rxdsp;
 
   task automatic before_symbol(input int n);
     event_actions(n);
-    case (test_name)
+    case (test_now)
       "registers": register_actions(n);
       "fifo": fifo_actions(n);
+      "depth": depth_actions(n);
       default: ;
     endcase
   endtask
@@ -1763,6 +1767,34 @@ module tb_rxdsp;
     reference_update(n - 5);
   endfunction
 
+  // A case that the bench builds itself, from reset values and with no events yet
+  function automatic void clear_case(input string name);
+    case_name = name;
+    for (int i = 0; i < MAX_SYMBOLS; i++)
+      stim[i] = UNLOADED;
+    for (int i = 0; i < MAX_EVENTS; i++)
+      events[i] = '1;
+    for (int i = 0; i < MAX_COEFS; i++)
+      coef_expected[i] = UNLOADED;
+    reference_reset();
+    event_count = 0;
+    event_next = 0;
+  endfunction
+
+  // Readback after the last symbol; the tail is frozen in these cases and reads 0
+  function automatic void reference_readback();
+    for (int k = 0; k < 16; k++)
+      coef_expected[k] = 32'(coefficient(reference_ffe[k], 16, 16));
+    for (int i = 0; i < 8; i++)
+      coef_expected[16 + i] = 32'(coefficient(reference_dfe[i], 16, 16));
+    for (int i = 0; i < 4; i++)
+      coef_expected[24 + i] = 32'(coefficient(reference_notch[i], 12, 20));
+    for (int k = 0; k < 32; k++)
+      coef_expected[28 + k] = 32'(coefficient(reference_head[k], 16, 16));
+    for (int i = 60; i < coef_count; i++)
+      coef_expected[i] = '0;
+  endfunction
+
   function automatic void add_event(input int n, input logic [11:0] address, input logic [31:0] data);
     events[event_count] = {32'(n), 20'd0, address, data};
     event_count++;
@@ -1788,16 +1820,7 @@ module tb_rxdsp;
     int symbol;
     int t;
     bit settled;
-    case_name = "saturation";
-    for (int i = 0; i < MAX_SYMBOLS; i++)
-      stim[i] = UNLOADED;
-    for (int i = 0; i < MAX_EVENTS; i++)
-      events[i] = '1;
-    for (int i = 0; i < MAX_COEFS; i++)
-      coef_expected[i] = UNLOADED;
-    reference_reset();
-    event_count = 0;
-    event_next = 0;
+    clear_case("saturation");
     add_event(0, ADDR_STEP, STEP_FASTEST);
     add_event(0, ADDR_CONTROL, FREEZE_TAIL);
 
@@ -1855,17 +1878,7 @@ module tb_rxdsp;
     end
     $display("case saturation: %0d symbols, %0d events", symbol_count, event_count);
 
-    // Readback after the last symbol; the frozen tail reads 0
-    for (int k = 0; k < 16; k++)
-      coef_expected[k] = 32'(coefficient(reference_ffe[k], 16, 16));
-    for (int i = 0; i < 8; i++)
-      coef_expected[16 + i] = 32'(coefficient(reference_dfe[i], 16, 16));
-    for (int i = 0; i < 4; i++)
-      coef_expected[24 + i] = 32'(coefficient(reference_notch[i], 12, 20));
-    for (int k = 0; k < 32; k++)
-      coef_expected[28 + k] = 32'(coefficient(reference_head[k], 16, 16));
-    for (int i = 60; i < coef_count; i++)
-      coef_expected[i] = '0;
+    reference_readback();
   endtask
 
   task automatic test_saturation();
@@ -1879,6 +1892,225 @@ module tb_rxdsp;
     drain();
     finish_traffic(0);
     check_coefficients();
+  endtask
+
+  // limits: the gain floor and the notch's rounding point. With the AGC target at 0 the gain steps
+  // down once a block, reaches 0 with the 32nd block and must stay there with the 33rd. The notch is
+  // the only unit that adapts. Two pairs of small samples park the accumulator of tap 1 one step
+  // (2^12 at mu_notch 12) below its rounding point 2^19, and isolated impulses then keep the AGC
+  // busy with no notch gradient, so tap 1 must read 0 for thousands of updates. A last pair lands
+  // the accumulator exactly on the rounding point, which reads 1. The impulses are negative because
+  // only a negative residual lets a tap of 1 show in the next error ((1 * -128) >>> 10 = -1).
+  localparam int LIMITS_SYMBOLS = 33 * 256 + 16;
+  localparam int IMPULSE_SPACING = 40;
+  localparam int IMPULSE = -512;
+  localparam logic [31:0] FREEZE_ALL_BUT_NOTCH = 32'h0000_001B;
+  localparam longint NOTCH_ROUNDING = longint'(1) <<< 19;
+  localparam longint NOTCH_STEP = longint'(1) <<< 12;
+
+  task automatic build_limits_case();
+    int sample;
+    int last_pair;
+    clear_case("limits");
+    add_event(0, ADDR_CONTROL, FREEZE_ALL_BUT_NOTCH);
+    add_event(0, ADDR_AGC, 32'd0);
+    last_pair = LIMITS_SYMBOLS - 16;
+    for (int n = 0; n < LIMITS_SYMBOLS; n++) begin
+      // Tap 1 correlates r[j-1] with e8[j], which equal the samples of two symbols earlier
+      // while every notch coefficient is 0: 9 * 14 + 1 * 1 = 127 steps
+      case (n)
+        20: sample = 9;
+        21: sample = 14;
+        30, 31, last_pair, last_pair + 1: sample = 1;
+        default: sample = (n % IMPULSE_SPACING == 0 && n > 0 && n < last_pair - 8) ? IMPULSE : 0;
+      endcase
+      reference_process(n, sample, 0);
+
+      if ((n == 40 || n == last_pair) &&
+          (reference_notch[0] != NOTCH_ROUNDING - NOTCH_STEP || reference_notch[1] != 0 ||
+           reference_notch[2] != 0 || reference_notch[3] != 0))
+        fatal($sformatf("case limits: notch accumulators %0d %0d %0d %0d at symbol %0d", reference_notch[0],
+                        reference_notch[1], reference_notch[2], reference_notch[3], n));
+      if (n == 32 * 256 - 1 && reference_gain != 0)
+        fatal($sformatf("case limits: gain %0d after 32 blocks", reference_gain));
+    end
+    if (reference_notch[0] != NOTCH_ROUNDING || reference_gain != 0)
+      fatal($sformatf("case limits: notch accumulator %0d and gain %0d at the end", reference_notch[0],
+                      reference_gain));
+    symbol_count = LIMITS_SYMBOLS;
+    reference_readback();
+    $display("case limits: %0d symbols, %0d events", symbol_count, event_count);
+  endtask
+
+  task automatic test_limits();
+    read_identity();
+    build_limits_case();
+    check_coef_file();
+    prime();
+    spacing_mode = SPACING_FIXED;
+    spacing_fixed = 2;
+    run_traffic(0, symbol_count);
+    drain();
+    finish_traffic(0);
+    check_coefficients();
+  endtask
+
+  // depth: an echo that first shows in the sample strobed ECHO_DELAY symbol periods after its
+  // symbol was at the PCS port, against pairing depths within and past the bounds. The strobes run
+  // ahead of the symbols by STROBE_LEAD and fall behind by STROBE_LAG, so the bounds are
+  // STROBE_LEAD + 1 <= depth <= ECHO_DELAY. Only the head adapts.
+  localparam int ECHO_DELAY = 5;
+  localparam int STROBE_LEAD = 2;
+  localparam int STROBE_LAG = 3;
+  localparam int DEPTH_SYMBOLS = 1200;
+  localparam int DEPTH_WINDOW = 400;
+  localparam int ECHO_TAPS = 4;
+  localparam int ECHO_PROFILE [ECHO_TAPS] = '{24, -16, 10, 6};
+  localparam logic [31:0] STEP_DEPTH = 32'h0000_ECA6;
+  localparam logic [31:0] FREEZE_ALL_BUT_HEAD_AND_AGC = 32'h0000_0017;
+
+  int transmit [0:MAX_SYMBOLS-1];
+  int remote [0:MAX_SYMBOLS-1];
+
+  function automatic int pam3(input logic [1:0] bits);
+    return bits == 2'd1 ? 1 : (bits == 2'd2 ? -1 : 0);
+  endfunction
+
+  function automatic int transmit_at(input int m);
+    return m < 0 ? 0 : transmit[m];
+  endfunction
+
+  // Sample n holds the echo of the symbol that was at the port ECHO_DELAY periods earlier. Symbol m
+  // is at the port depth periods before strobe m, whatever the swing of the strobes.
+  task automatic build_depth_case(input int depth);
+    logic [31:0] state;
+    int sample;
+    clear_case($sformatf("depth %0d", depth));
+    add_event(0, ADDR_STEP, STEP_DEPTH);
+    add_event(0, ADDR_CONTROL, FREEZE_ALL_BUT_HEAD_AND_AGC);
+    state = 32'h6C07_8965;
+    for (int m = 0; m < MAX_SYMBOLS; m++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      transmit[m] = pam3(state[1:0]);
+      remote[m] = pam3(state[3:2]);
+    end
+    for (int n = 0; n < DEPTH_SYMBOLS; n++) begin
+      sample = 128 * remote[n];
+      for (int i = 0; i < ECHO_TAPS; i++)
+        sample += ECHO_PROFILE[i] * transmit_at(n - ECHO_DELAY + depth - i);
+      reference_process(n, sample, transmit[n]);
+    end
+    symbol_count = DEPTH_SYMBOLS;
+    reference_readback();
+    $display("case %s: %0d symbols, %0d events", case_name, symbol_count, event_count);
+  endtask
+
+  task automatic depth_actions(input int n);
+    case ((n / 100) % 4)
+      1: push_ahead = depth_now - STROBE_LEAD;
+      3: push_ahead = depth_now + STROBE_LAG;
+      default: push_ahead = depth_now;
+    endcase
+    while (next_push < n + push_ahead && next_push < symbol_count) begin
+      push_only(next_push);
+      next_push++;
+    end
+  endtask
+
+  // The FFE's cursor at tap 2 brings sample n to the slicer with symbol n+2, so the echo that no
+  // tap of the canceller can reach is that of x[n+1], and only once the depth is more than two past
+  // the echo delay. Its share of the late slicer errors is measured at the pins.
+  task automatic check_echo(input int depth, input bit cancelled);
+    longint power;
+    longint newest;
+    longint weight;
+    longint echo_power;
+    real residual;
+    power = 0;
+    newest = 0;
+    weight = 0;
+    echo_power = 0;
+    for (int n = symbol_count - DEPTH_WINDOW; n < symbol_count; n++) begin
+      power += observed_error[n] * observed_error[n];
+      newest += observed_error[n] * transmit[n + 1];
+      weight += transmit[n + 1] * transmit[n + 1];
+    end
+    foreach (ECHO_PROFILE[i])
+      echo_power += ECHO_PROFILE[i] * ECHO_PROFILE[i] * weight;
+    residual = real'(newest) / real'(weight);
+    $display("depth %0d: mean square error %0.2f over the last %0d symbols, echo %0.2f, newest echo left %0.2f",
+             depth, real'(power) / DEPTH_WINDOW, DEPTH_WINDOW, real'(echo_power) / DEPTH_WINDOW, residual);
+    if (cancelled && (power * 16 > echo_power || residual * 4.0 > ECHO_PROFILE[0] ||
+                      residual * 4.0 < -ECHO_PROFILE[0]))
+      fail($sformatf("depth %0d: the echo is not cancelled", depth));
+    if (!cancelled && (residual * 4.0 < 3.0 * ECHO_PROFILE[0] || residual * 4.0 > 5.0 * ECHO_PROFILE[0]))
+      fail($sformatf("depth %0d: the echo of the newest symbol is not left in the error", depth));
+  endtask
+
+  task automatic test_depth();
+    int depths [3];
+    bit cancelled [3];
+    // At the full rate a symbol that arrives with a strobe is not there for the next one, so the
+    // FIFO must hold two symbols when the strobes are furthest ahead: the smallest depth is one
+    // above the lower bound
+    depths = '{ECHO_DELAY, STROBE_LEAD + 2, ECHO_DELAY + 3};
+    cancelled = '{1'b1, 1'b1, 1'b0};
+    read_identity();
+    for (int c = 0; c < 3; c++) begin
+      // A new depth takes effect at the priming after a dsp reset
+      set_depth(depths[c]);
+      u_cfg.wait_cycles(EVENT_WAIT_CYCLES);
+      @(negedge dsp_clk);
+      #(EDGE_OFFSET);
+      reset_pulse(1'b1, 1'b0, RESET_MINIMUM);
+      reg_expect(ADDR_FIFO, 32'(depths[c]), "FIFO depth after the dsp reset");
+
+      build_depth_case(depths[c]);
+      check_coef_file();
+      prime();
+      spacing_mode = SPACING_FIXED;
+      spacing_fixed = 2;
+      run_traffic(0, symbol_count);
+      drain();
+      finish_traffic(0);
+      check_coefficients();
+      check_echo(depths[c], cancelled[c]);
+    end
+  endtask
+
+  // A run may chain tests ("+test=tone,saturation"). Both resets come between them, so that each
+  // starts from the power-up state.
+  string chain [$];
+
+  function automatic void split_tests(input string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        chain.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic real watchdog_of(input string name);
+    case (name)
+      "resets": return 2500.0;
+      "registers": return 1500.0;
+      "bursts", "freeze": return 900.0;
+      default: return 600.0;
+    endcase
+  endfunction
+
+  task automatic restart();
+    @(negedge dsp_clk);
+    #(EDGE_OFFSET);
+    reset_pulse(1'b1, 1'b1, RESET_MINIMUM);
+    depth_register = int'(FIFO_DEFAULT);
+    illegal_index = -1;
+    u_cfg.wait_cycles(CFG_RELEASE_LATENCY);
   endtask
 
   initial begin
@@ -1921,27 +2153,32 @@ module tb_rxdsp;
         rng = rng ^ 32'(seed * 32'h9E37_79B9);
     end
 
-    case (test_name)
-      "resets": watchdog_us = 2500.0;
-      "registers": watchdog_us = 1500.0;
-      "bursts", "freeze": watchdog_us = 900.0;
-      default: watchdog_us = 600.0;
-    endcase
+    split_tests(test_name);
+    watchdog_us = 0.0;
+    foreach (chain[i])
+      watchdog_us += watchdog_of(chain[i]);
     watchdog_armed = 1;
     initial_reset();
-    case (test_name)
-      "workload": test_workload();
-      "bursts": test_bursts();
-      "dsp_reset": test_dsp_reset();
-      "cfg_reset": test_cfg_reset();
-      "resets": test_resets();
-      "registers": test_registers();
-      "freeze": test_freeze();
-      "fifo": test_fifo();
-      "tone": test_tone();
-      "saturation": test_saturation();
-      default: fatal($sformatf("unknown run %s", test_name));
-    endcase
+    foreach (chain[i]) begin
+      test_now = chain[i];
+      if (i > 0)
+        restart();
+      case (test_now)
+        "workload": test_workload();
+        "bursts": test_bursts();
+        "dsp_reset": test_dsp_reset();
+        "cfg_reset": test_cfg_reset();
+        "resets": test_resets();
+        "registers": test_registers();
+        "freeze": test_freeze();
+        "fifo": test_fifo();
+        "tone": test_tone();
+        "saturation": test_saturation();
+        "limits": test_limits();
+        "depth": test_depth();
+        default: fatal($sformatf("unknown run %s", test_now));
+      endcase
+    end
 
     idle(4);
     if (errors + u_cfg.errors == 0) begin
