@@ -1,11 +1,11 @@
 # Top-level testbench with Poppy, and with Verilator as the sign-off builds it
 #
 #   make bench                   Verilator-compatible build (poppy verilate), every run
-#   make bench BENCH_RUNS=fifo   some runs only
+#   make bench BENCH_RUNS=fifo   some runs only; a run may chain tests, as in tone,saturation,limits
 #   make bench-four-state        each run in four states (poppy sim), from X
 #   make bench-verilator         the plain Verilator build
 
-BENCH_RUNS ?= workload bursts dsp_reset cfg_reset resets registers freeze fifo tone saturation
+BENCH_RUNS ?= workload bursts dsp_reset cfg_reset resets registers freeze fifo tone,saturation,limits depth
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 6.4
 BENCH_SEED ?= 1
@@ -52,7 +52,7 @@ $(1) +test=$(2) $(4) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$(3)_$(2).log 
 code=$$?; \
 seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 last=$$(grep -v '^- ' $(BENCH_DIR)/$(3)_$(2).log | tail -n 1); \
-printf '%-10s %6.1f s  %s\n' $(2) $$seconds "$$last"; \
+printf '%-22s %6.1f s  %s\n' $(2) $$seconds "$$last"; \
 if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$(3)_$(2).log; then failed=1; fi;
 endef
 
