@@ -1,28 +1,60 @@
-# Clock gates at the leaf level, after global placement
+# Clock gate splitting
 #
-# Synthesis gives each enable one clock gate, however many registers it gates (up to 768 in a bank's lanes),
-# so the tree builder would build a whole subtree behind each gate. Here every gate with more than
-# $clock_gate_sinks sinks is split into copies that share its clock, enable and test enable, and each copy
-# drives one cluster of at most $clock_gate_sinks nearby sinks. The tree then runs ungated down to the gates,
-# and each gate drives one leaf net. Clusters come from halving the sinks' bounding box along its longer
-# side until each holds few enough sinks. Nested gates are split first, so that their copies count as sinks
-# of the gate above them.
+# Synthesis gives each enable one clock gate, and the placer puts it near its registers, with its own subtree
+# behind it once the tree is built. Two cases split a gate into copies that share its clock, enable and test
+# enable.
+#
+# By band, after global placement: the macro walls split the bank columns into bands that meet only through the
+# west column, so a gate whose registers lie in several bands keeps those of the band that holds most of them,
+# and each other band gets a copy in the middle of its registers.
+#
+# At the leaves, before the tree is built: a register behind a gate parts from an ungated neighbour high up in
+# the tree, and the derates then count on a nanosecond of clock path that the two do not share. Where the gate's
+# registers start or end paths that have little slack with ideal clocks, the gate is split into copies that each
+# drive one cluster of nearby registers, so that the tree runs ungated down to the gates and the split comes
+# at the last level.
+#
+# Nested gates are split first, so that their copies count as sinks of the gate above them.
 
-set block [ord::get_db_block]
+# Bands
+# Everything west of the macros is the west column. East of it, macros with the same west edge form a column,
+# and a point's band in it is the number of macros below the point.
+proc find_bands {} {
+    set ::band_columns [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend ::band_columns [$box xMin] [$box yMax]
+    }
+    if {[dict size $::band_columns] == 0} { error "clock gates: no macros, so no bands" }
+    set ::band_column_edges [lsort -integer [dict keys $::band_columns]]
+    set ::west_edge [lindex $::band_column_edges 0]
+}
 
+proc band_of {x y} {
+    if {$x < $::west_edge} { return west }
+    set column $::west_edge
+    foreach edge $::band_column_edges {
+        if {$x >= $edge} { set column $edge }
+    }
+    set below 0
+    foreach top [dict get $::band_columns $column] {
+        if {$top <= $y} { incr below }
+    }
+    return $column/$below
+}
+
+# Sinks of a gate as {iterm x y}
 proc gate_sinks {gate} {
     set sinks {}
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} { return {} }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     return $sinks
-}
-
-proc sink_point {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Halves a list of {iterm x y} along the longer side of its box until each part holds at most $limit
@@ -58,60 +90,101 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
-# Gates in order of depth, deepest first
-set cg_gates {}
-foreach cg_inst [$block getInsts] {
-    if {[[$cg_inst getMaster] getName] eq $clock_gate_cell} { lappend cg_gates $cg_inst }
-}
-set cg_gate_of_net [dict create]
-foreach cg_gate $cg_gates {
-    set cg_net [[$cg_gate findITerm GCLK] getNet]
-    if {$cg_net ne "NULL"} { dict set cg_gate_of_net [$cg_net getId] $cg_gate }
-}
-proc gate_depth {gate} {
-    upvar cg_gate_of_net cg_gate_of_net
-    set depth 0
-    set net [[$gate findITerm CLK] getNet]
-    while {$net ne "NULL" && [dict exists $cg_gate_of_net [$net getId]] && $depth < 16} {
-        incr depth
-        set net [[[dict get $cg_gate_of_net [$net getId]] findITerm CLK] getNet]
+# Gates, deepest first
+proc gates_by_depth {} {
+    set gates {}
+    set gate_of_net [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+        lappend gates $inst
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} { dict set gate_of_net [$net getId] $inst }
     }
-    return $depth
+    set ordered {}
+    foreach gate $gates {
+        set depth 0
+        set net [[$gate findITerm CLK] getNet]
+        while {$net ne "NULL" && [dict exists $gate_of_net [$net getId]] && $depth < 16} {
+            incr depth
+            set net [[[dict get $gate_of_net [$net getId]] findITerm CLK] getNet]
+        }
+        lappend ordered [list $gate $depth]
+    }
+    return [lmap entry [lsort -integer -decreasing -index 1 $ordered] { lindex $entry 0 }]
 }
-set cg_ordered [lsort -integer -decreasing -index 1 [lmap cg_gate $cg_gates { list $cg_gate [gate_depth $cg_gate] }]]
 
-set cg_split 0
-set cg_copies 0
-foreach cg_entry $cg_ordered {
-    set cg_gate [lindex $cg_entry 0]
-    set cg_sinks [gate_sinks $cg_gate]
-    if {[llength $cg_sinks] <= $clock_gate_sinks} continue
-    set cg_items [lmap cg_sink $cg_sinks { concat [list $cg_sink] [sink_point $cg_sink] }]
-    set cg_clusters [cluster_sinks $cg_items $clock_gate_sinks]
-    set cg_master [$cg_gate getMaster]
-    set cg_name [$cg_gate getName]
-    set cg_out_net [[$cg_gate findITerm GCLK] getNet]
-    # The first cluster stays on the gate itself, which moves to its middle
-    place_at $cg_gate [centre_of [lindex $cg_clusters 0]]
-    set cg_number 0
-    foreach cg_cluster [lrange $cg_clusters 1 end] {
-        incr cg_number
-        set cg_copy [odb::dbInst_create $block $cg_master "${cg_name}_leaf$cg_number"]
-        foreach cg_pin {CLK GATE SCE} {
-            set cg_pin_net [[$cg_gate findITerm $cg_pin] getNet]
-            if {$cg_pin_net ne "NULL"} { [$cg_copy findITerm $cg_pin] connect $cg_pin_net }
+# Splits a gate into groups of {iterm x y}: the first group stays on the gate, which moves to its middle
+proc split_gate {gate groups suffix} {
+    set block [ord::get_db_block]
+    set master [$gate getMaster]
+    set name [$gate getName]
+    set out_net [[$gate findITerm GCLK] getNet]
+    place_at $gate [centre_of [lindex $groups 0]]
+    set number 0
+    foreach group [lrange $groups 1 end] {
+        incr number
+        set copy [odb::dbInst_create $block $master "${name}_$suffix$number"]
+        foreach pin {CLK GATE SCE} {
+            set pin_net [[$gate findITerm $pin] getNet]
+            if {$pin_net ne "NULL"} { [$copy findITerm $pin] connect $pin_net }
         }
-        set cg_net [odb::dbNet_create $block "[$cg_out_net getName]_leaf$cg_number"]
-        $cg_net setSigType CLOCK
-        [$cg_copy findITerm GCLK] connect $cg_net
-        foreach cg_item $cg_cluster {
-            set cg_iterm [lindex $cg_item 0]
-            $cg_iterm disconnect
-            $cg_iterm connect $cg_net
+        set net [odb::dbNet_create $block "[$out_net getName]_$suffix$number"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
         }
-        place_at $cg_copy [centre_of $cg_cluster]
-        incr cg_copies
+        place_at $copy [centre_of $group]
     }
-    incr cg_split
+    return $number
 }
-puts "Clock gates: $cg_split of [llength $cg_gates] gates split into $cg_copies more copies, at most $clock_gate_sinks sinks each"
+
+proc split_gates_by_band {} {
+    find_bands
+    set gates [gates_by_depth]
+    set split 0
+    set copies 0
+    foreach gate $gates {
+        set groups [dict create]
+        foreach item [gate_sinks $gate] {
+            dict lappend groups [band_of [lindex $item 1] [lindex $item 2]] $item
+        }
+        if {[dict size $groups] < 2} continue
+        set ordered [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [dict values $groups]]
+        incr copies [split_gate $gate $ordered band]
+        incr split
+    }
+    puts "Clock gates: $split of [llength $gates] gates span more than one band and got $copies copies"
+}
+
+# Worst setup slack at the data inputs and outputs of a gate's registers, with the timing at hand
+proc gate_register_slack {gate} {
+    set worst 1e9
+    foreach item [gate_sinks $gate] {
+        set inst [[lindex $item 0] getInst]
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} continue
+        foreach pin_name {D Q} {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL"} continue
+            set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+proc split_critical_gates {slack_limit cluster_size} {
+    set gates [gates_by_depth]
+    set split 0
+    set copies 0
+    foreach gate $gates {
+        if {[gate_register_slack $gate] >= $slack_limit} continue
+        set sinks [gate_sinks $gate]
+        if {[llength $sinks] <= $cluster_size} continue
+        incr copies [split_gate $gate [cluster_sinks $sinks $cluster_size] leaf]
+        incr split
+    }
+    puts "Clock gates: $split of [llength $gates] gates end or start paths under $slack_limit ns and got $copies leaf copies"
+}

@@ -110,7 +110,7 @@ $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb flow/netlist.tcl
 	  > $(PNR_DIR)/logs/netlist.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/logs/netlist.log; exit 1; }
 
 # Clock trees
-$(STAMP_DIR)/cts.sum: $(PNR_DIR)/2_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/2_place.odb flow/cts.tcl flow/clock_gates.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Placement|Clock tree,$(PNR))
 
 $(PNR_DIR)/3_cts.odb: $(STAMP_DIR)/cts.sum
@@ -136,12 +136,19 @@ $(STAMP_DIR)/routed_repair.sum: $(PNR_DIR)/5_2_route.odb flow/routed_repair.tcl 
 $(PNR_DIR)/5_3_repair.odb: $(STAMP_DIR)/routed_repair.sum
 	$(call layout,routed_repair,$(PNR_DIR)/5_2_route.odb)
 
+# Clock cells moved clear of other trunk wires, their nets rerouted
+$(STAMP_DIR)/trunk_pins.sum: $(PNR_DIR)/5_3_repair.odb flow/trunk_pins.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Routing,$(PNR))
+
+$(PNR_DIR)/5_4_trunk_pins.odb: $(STAMP_DIR)/trunk_pins.sum
+	$(call layout,trunk_pins,$(PNR_DIR)/5_3_repair.odb)
+
 # Fill, final views and reports
-$(STAMP_DIR)/finish.sum: $(PNR_DIR)/5_3_repair.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/finish.sum: $(PNR_DIR)/5_4_trunk_pins.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Routing,$(PNR))
 
 $(PNR_DIR)/6_final.odb: $(STAMP_DIR)/finish.sum
-	$(call layout,finish,$(PNR_DIR)/5_3_repair.odb)
+	$(call layout,finish,$(PNR_DIR)/5_4_trunk_pins.odb)
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 

@@ -16,6 +16,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair on routed estimates
 # Setup reads worse on global routes than it will once extracted, so only misses are repaired here.
+pad_clock_cells
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

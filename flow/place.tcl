@@ -28,8 +28,9 @@ if {$scan_stitch_script ne ""} { source $scan_stitch_script }
 # netlist equal to it
 write_verilog $::env(PNR_DIR)/2_stitched.v
 
-# Clock gates at the leaf level
+# Clock gates split by band
 source flow/clock_gates.tcl
+split_gates_by_band
 
 # Electrical repair
 estimate_parasitics -placement

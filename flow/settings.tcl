@@ -82,26 +82,36 @@ set sram_strap_offset 6.0
 
 # Placement
 set place_density   0.70
-set place_setup_margin  0.0
+set place_setup_margin  0.3
 set place_repair_passes 200
-# Sinks of one clock gate at most: each gate drives one leaf cluster, as large as the tree's own
-set clock_gate_sinks 8
 
 # Clock tree
+# Gates whose registers start or end a path with less setup slack than this, with ideal clocks, go to the leaves
+set clock_gate_leaf_slack 0.30
 set cts_cluster_size     8
 set cts_cluster_diameter 60.0
 set cts_max_skew         0.15
 set cts_max_slew         0.20
+set cts_root_buffer      sg13g2_buf_16
+set cts_trunk_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Empty sites each side of a clock cell, so that neighbouring trunk pins clear the trunk rule on Metal4
+set clock_cell_padding   2
+# SRAM clock pins arrive at least this much before the dsp_clk registers' median, on placement estimates
+set sram_clock_lead      0.15
 set trunk_rule           CLOCK_TRUNK
 set trunk_width          0.40
 set trunk_spacing        0.42
-set cts_setup_margin     0.15
+set cts_setup_margin     0.30
 set cts_hold_margin      0.10
 
 # Routing
 # Capacity held back by layer for the detailed router's pin access and detours
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode        sg13g2_antennanp
+# Trunk pieces below Metal4 up to this length are via landings (as in the trunk report); longer ones move their cell
+set trunk_landing_length 1.0
+set trunk_pin_rounds     5
 set antenna_margin       30
 set route_hold_margin    0.05
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -63,3 +63,56 @@ set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
 
 # Cell choice
 set_dont_use $layout_dont_use
+
+# Clock network
+# A leaf net drives the clock pin of a register or a macro. Every other net of the clock network is trunk, from the
+# root down to the last buffer above the leaves, and runs through the clock gates into the trees behind them.
+# Returns the trunk nets and the leaf nets.
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set trunk {}
+    set leaves {}
+    foreach clock_port {dsp_clk cfg_clk} {
+        set queue [list [[$block findBTerm $clock_port] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            set is_leaf 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set out "NULL"
+                if {[$master isBlock] || ([$master isSequential] && [$inst findITerm GCLK] eq "NULL")} {
+                    set is_leaf 1
+                } elseif {[$inst findITerm GCLK] ne "NULL"} {
+                    set out [$inst findITerm GCLK]
+                } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                    set out [$inst findITerm X]
+                    if {$out eq "NULL"} { set out [$inst findITerm Y] }
+                }
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+            if {$is_leaf} { lappend leaves $net } else { lappend trunk $net }
+        }
+    }
+    return [list $trunk $leaves]
+}
+
+# Room beside the clock cells
+# Each trunk pin rises to Metal4 through a stack whose landing takes the trunk rule's width and spacing. Two such
+# pins in abutting cells stand closer than that, and the router then steps one of them sideways on Metal2 or
+# Metal3, so every cell of the clock network keeps a few empty sites on each side in every legalization.
+proc pad_clock_cells {} {
+    global clock_cell_padding
+    lassign [clock_network] trunk leaves
+    set cells {}
+    foreach net [concat $trunk $leaves] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend cells [[$iterm getInst] getName] }
+        }
+    }
+    if {[llength $cells]} {
+        set_placement_padding -instances [get_cells $cells] -left $clock_cell_padding -right $clock_cell_padding
+    }
+    return [llength $cells]
+}
