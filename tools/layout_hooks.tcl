@@ -11,7 +11,8 @@ proc layout_net_layers {layers nets} {
 
 # Timing repair on the routed design: setup and hold on extracted parasitics, with the routes kept legal.
 proc layout_routed_repair {setup_margin hold_margin rules_file} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    set_opt_config -area_per_period 10
+    repair_routed_timing -rounds 6 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules_file]
 }
 
