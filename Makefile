@@ -110,9 +110,47 @@ check-derates: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  sta -no_init -exit scripts/check_derates.tcl > $(BUILD_DIR)/check_derates.log 2>&1; \
 	  status=$$?; tail -12 $(BUILD_DIR)/check_derates.log; exit $$status
 
-# Checks of the hand-off views, to come; until then the target fails
-check-views:
-	@echo "check-views: no view check yet"; exit 1
+# Checks of the hand-off views against the routed block; make views runs them
+# A check passes only with its script's PASS line and exit status 0.
+VIEW_CHECK_DIR      = $(BUILD_DIR)/check_views
+VIEW_CHECK_SCRIPTS  = scripts/check_views_timing.tcl scripts/check_views_abstract.tcl scripts/check_views_sdc.tcl \
+                      scripts/check_views_interface.tcl flow/settings.tcl
+VIEW_CHECK_ENV      = KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(PNR_DIR) CHECK_DIR=$(VIEW_CHECK_DIR)
+VIEW_CHECK_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+VIEW_CHECK_STA      = sta -no_init -threads 2 -exit
+
+views: check-views
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/timing_$(corner).pass) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK_DIR)/sdc_$(mode).pass) $(VIEW_CHECK_DIR)/abstract.pass
+
+# The parasitics come with each corner's timing model
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib ;
+
+$(VIEW_CHECK_DIR)/timing_%.pass: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(PNR_DIR)/6_final.v \
+    constraints/$(DESIGN_TOP)_func.sdc $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(@D); rm -f $@
+	$(VIEW_CHECK_ENV) VIEW_CORNER=$* CHECK_STEP=flat $(VIEW_CHECK_OPENROAD) scripts/check_views_timing.tcl \
+	  > $(VIEW_CHECK_DIR)/timing_flat_$*.log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/timing_flat_$*.log; exit 1; }
+	$(VIEW_CHECK_ENV) VIEW_CORNER=$* CHECK_STEP=model $(VIEW_CHECK_STA) scripts/check_views_timing.tcl \
+	  > $(VIEW_CHECK_DIR)/timing_$*.log 2>&1; status=$$?; log=$(VIEW_CHECK_DIR)/timing_$*.log; \
+	  grep -E "^(FAIL|PASS)|^  [a-z_]+ +(setup|hold) " $$log || tail -20 $$log; \
+	  test $$status -eq 0 && grep -q "^PASS" $$log && touch $@
+
+$(VIEW_CHECK_DIR)/sdc_%.pass: $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_slow_1p08V_125C.spef \
+    $(PNR_DIR)/6_final.v constraints/$(DESIGN_TOP)_%.sdc $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(@D); rm -f $@
+	$(VIEW_CHECK_ENV) VIEW_MODE=$* CHECK_STEP=constraints $(VIEW_CHECK_OPENROAD) scripts/check_views_sdc.tcl \
+	  > $(VIEW_CHECK_DIR)/sdc_constraints_$*.log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/sdc_constraints_$*.log; exit 1; }
+	$(VIEW_CHECK_ENV) VIEW_MODE=$* CHECK_STEP=views $(VIEW_CHECK_OPENROAD) scripts/check_views_sdc.tcl \
+	  > $(VIEW_CHECK_DIR)/sdc_$*.log 2>&1; status=$$?; log=$(VIEW_CHECK_DIR)/sdc_$*.log; \
+	  grep -E "^(FAIL|PASS|reference)" $$log || tail -20 $$log; \
+	  test $$status -eq 0 && grep -q "^PASS" $$log && touch $@
+
+$(VIEW_CHECK_DIR)/abstract.pass: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(PNR_DIR)/6_final.def $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(@D); rm -f $@
+	$(VIEW_CHECK_ENV) $(VIEW_CHECK_OPENROAD) scripts/check_views_abstract.tcl > $(VIEW_CHECK_DIR)/abstract.log 2>&1; \
+	  status=$$?; log=$(VIEW_CHECK_DIR)/abstract.log; grep -E "^(FAIL|PASS)" $$log || tail -20 $$log; \
+	  test $$status -eq 0 && grep -q "^PASS" $$log && touch $@
 
 # Trunk report among the hand-off views
 # The view is written whatever the report finds, and check-clock-tree gives the verdict. A run that ends

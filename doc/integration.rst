@@ -104,8 +104,8 @@ View                                    Content
                                         in use blocked over the die
 ``rxdsp_slow_1p08V_125C.lib``,          a timing model at each sign-off corner, each written in a
 ``rxdsp_typ_1p20V_25C.lib``,            session that loads that corner alone, from the mission-mode
-``rxdsp_fast_1p32V_m40C.lib``           constraints without the input driving cell and with that
-                                        corner's derates
+``rxdsp_fast_1p32V_m40C.lib``           constraints without the input driving cell (see below for
+                                        the derates)
 ``rxdsp.v``                             the final Verilog netlist, with scan stitched, without fillers
 ``rxdsp_<corner>.spef``                 parasitics of the routed wires, one file for each corner
 ``rxdsp_func.sdc``, ``rxdsp_shift.sdc`` the constraints of the functional and the scan shift mode,
@@ -120,6 +120,24 @@ of extraction rules, so the three parasitics files hold the same resistances and
 capacitances; the sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the
 fast one, and the top should do the same. The timing models leave out the path exceptions
 with -through or -to (the layout tool warns of it), which makes them tighter, not looser.
+
+The layout tool writes the clock-to-output arcs and the clock tree delays of a timing model
+without the grade's derates, in whatever form set_timing_derate gives them, while the input
+setup and hold checks, the minimum period and the pulse widths carry them. The top must
+therefore apply each corner's grade derates to the block's instance as it does to its own
+cells (a design-wide set_timing_derate covers it), and must give the instance no -cell_check
+derate, because its checks already hold theirs. Each output arc then takes the late cell
+derate as a whole, its wires included, and at the fast corner the data derate on the block's
+clock tree too, so the model reads slightly tighter than the flat block.
+
+``make views`` also runs ``make check-views``. It times every budgeted port of each model in
+a wrapper that sets the grade's derates, against the flat routed block with the same
+parasitics, and fails a port whose slack is more than 10 ps looser or 40 ps tighter than
+flat. It also compares the written constraints with the constraints themselves and the
+budgets above, and the abstract with the layout. Hold agrees within a few ps, and the
+outputs' setup reads tighter than flat, most at the fast corner. The resets and the scan
+ports, which mission mode bounds to one period instead of giving them a budget, have no such
+arc in a model and are not compared.
 
 The clock trunk report of ``make check-clock-tree`` (``build/check_clock_tree.rpt``) lists
 every clock trunk segment with its layer and width.

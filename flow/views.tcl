@@ -22,12 +22,21 @@ file mkdir $views
 # The constraints pick this corner's derates
 set ::SIGNOFF_CORNER $corner
 
+if {$kind ni {model sdc}} { error "views: VIEW_KIND is model or sdc, not $kind" }
+
+# Parasitics from the routed wires. The kit gives one set of extraction rules, so every corner's file holds the
+# same resistances and capacitances.
+set_extraction_rules_file $kit_dir/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+
+# Constraints as plain SDC
+# They are read after extraction because the port budgets count from the register at the mean clock arrival,
+# which the constraints pick as they are read. Read before it, the choice is made on estimated wires.
 if {$kind eq "sdc"} {
     read_sdc $sdc
     write_sdc -digits 4 $views/[file rootname [file tail $sdc]].sdc
     exit
 }
-if {$kind ne "model"} { error "views: VIEW_KIND is model or sdc, not $kind" }
 
 # Constraints without the input driving cells
 set sdc_in [open $sdc]
@@ -43,13 +52,12 @@ set sdc_out [open $sdc_copy w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
 read_sdc $sdc_copy
-
-# Parasitics from the routed wires. The kit gives one set of extraction rules, so every corner's file holds the
-# same resistances and capacitances.
-set_extraction_rules_file $kit_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
 write_spef $views/${top}_${corner}.spef
 
+# Timing model
+# The model writer leaves set_timing_derate out of the clock-to-output arcs and the clock tree delays, though
+# its input checks carry it. The top therefore applies the grade's derates to the model's instance as to its
+# own cells.
 write_timing_model -library_name ${top}_${corner} -cell_name $top $views/${top}_${corner}.lib
 
 if {[string match slow* $corner]} {
