@@ -1,19 +1,9 @@
-# Clock gate splitting
+# Clock gates split by band, after global placement
 #
 # Synthesis gives each enable one clock gate, and the placer puts it near its registers, with its own subtree
-# behind it once the tree is built. Two cases split a gate into copies that share its clock, enable and test
-# enable.
-#
-# By band, after global placement: the macro walls split the bank columns into bands that meet only through the
+# behind it once the tree is built. The macro walls split the bank columns into bands that meet only through the
 # west column, so a gate whose registers lie in several bands keeps those of the band that holds most of them,
-# and each other band gets a copy in the middle of its registers.
-#
-# At the leaves, before the tree is built: a register behind a gate parts from an ungated neighbour high up in
-# the tree, and the derates then count on a nanosecond of clock path that the two do not share. Where the gate's
-# registers start or end paths that have little slack with ideal clocks, the gate is split into copies that each
-# drive one cluster of nearby registers, so that the tree runs ungated down to the gates and the split comes
-# at the last level.
-#
+# and each other band gets a copy in the middle of its registers, with the same clock, enable and test enable.
 # Nested gates are split first, so that their copies count as sinks of the gate above them.
 
 # Bands
@@ -55,22 +45,6 @@ proc gate_sinks {gate} {
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     return $sinks
-}
-
-# Halves a list of {iterm x y} along the longer side of its box until each part holds at most $limit
-proc cluster_sinks {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -integer -index $index $items]
-    # Parts of whole clusters where the count allows, so that few clusters are left half empty
-    set parts [expr {([llength $items] + $limit - 1) / $limit}]
-    set half [expr {(($parts + 1) / 2) * [llength $items] / $parts}]
-    return [concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [cluster_sinks [lrange $sorted $half end] $limit]]
 }
 
 proc centre_of {items} {
@@ -157,34 +131,4 @@ proc split_gates_by_band {} {
         incr split
     }
     puts "Clock gates: $split of [llength $gates] gates span more than one band and got $copies copies"
-}
-
-# Worst setup slack at the data inputs and outputs of a gate's registers, with the timing at hand
-proc gate_register_slack {gate} {
-    set worst 1e9
-    foreach item [gate_sinks $gate] {
-        set inst [[lindex $item 0] getInst]
-        if {[[$inst getMaster] getName] eq $::clock_gate_cell} continue
-        foreach pin_name {D Q} {
-            set iterm [$inst findITerm $pin_name]
-            if {$iterm eq "NULL"} continue
-            set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
-            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-        }
-    }
-    return $worst
-}
-
-proc split_critical_gates {slack_limit cluster_size} {
-    set gates [gates_by_depth]
-    set split 0
-    set copies 0
-    foreach gate $gates {
-        if {[gate_register_slack $gate] >= $slack_limit} continue
-        set sinks [gate_sinks $gate]
-        if {[llength $sinks] <= $cluster_size} continue
-        incr copies [split_gate $gate [cluster_sinks $sinks $cluster_size] leaf]
-        incr split
-    }
-    puts "Clock gates: $split of [llength $gates] gates end or start paths under $slack_limit ns and got $copies leaf copies"
 }

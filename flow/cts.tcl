@@ -5,12 +5,6 @@ source flow/setup.tcl
 set reports $::env(PNR_DIR)/reports
 set block [ord::get_db_block]
 
-# Clock gates at the leaves where their registers' paths are short of slack
-source flow/clock_gates.tcl
-estimate_parasitics -placement
-split_critical_gates $clock_gate_leaf_slack $cts_cluster_size
-detailed_placement
-
 # Trees
 # IHP's Liberty limits every output to a fanout of 8, clock cells too, so the leaf clusters hold 8 sinks at most.
 set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter

@@ -110,7 +110,7 @@ $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb flow/netlist.tcl
 	  > $(PNR_DIR)/logs/netlist.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/logs/netlist.log; exit 1; }
 
 # Clock trees
-$(STAMP_DIR)/cts.sum: $(PNR_DIR)/2_place.odb flow/cts.tcl flow/clock_gates.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/2_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Placement|Clock tree,$(PNR))
 
 $(PNR_DIR)/3_cts.odb: $(STAMP_DIR)/cts.sum

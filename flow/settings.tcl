@@ -86,8 +86,6 @@ set place_setup_margin  0.3
 set place_repair_passes 200
 
 # Clock tree
-# Gates whose registers start or end a path with less setup slack than this, with ideal clocks, go to the leaves
-set clock_gate_leaf_slack 0.30
 set cts_cluster_size     8
 set cts_cluster_diameter 60.0
 set cts_max_skew         0.15
