@@ -1,7 +1,7 @@
 # Clock arrival at each SRAM against the dsp_clk registers, on the extracted routed design (slow corner)
 #
 # The plan asks for SRAM clocks on time or slightly early, never late. A macro whose A_CLK arrives after the
-# median clock arrival of the dsp_clk registers fails.
+# median clock arrival of the dsp_clk registers fails, and so does one more than 0.5 ns before it.
 
 proc fail {message} {
     puts "SRAM CLOCKS FAIL: $message"
@@ -76,6 +76,11 @@ if {$macros == 0 || [llength $pins] != $macros} {
     fail "[llength $pins] A_CLK pins for $macros macros"
 }
 
+# Slightly early: the SRAMs' address and write data have about 5 ns to spare, and a clock this early takes
+# under a tenth of it
+set most_early 0.5
+if {[info exists ::env(SRAM_CLOCK_MOST_EARLY)]} { set most_early $::env(SRAM_CLOCK_MOST_EARLY) }
+
 set late 0
 foreach pin $pins {
     set name [get_full_name $pin]
@@ -95,6 +100,9 @@ foreach pin $pins {
     if {$arrival > $median} {
         set result late
         incr late
+    } elseif {$arrival < $median - $most_early} {
+        set result "too early"
+        incr late
     } else {
         set result pass
     }
@@ -102,6 +110,6 @@ foreach pin $pins {
 }
 
 if {$late} {
-    fail "$late of [llength $pins] SRAM clock pins late or untimed"
+    fail "$late of [llength $pins] SRAM clock pins late, too early or untimed"
 }
-puts "SRAM CLOCKS PASS: [llength $pins] SRAM clock pins at or before the median"
+puts [format "SRAM CLOCKS PASS: %d SRAM clock pins at or up to %.2f ns before the median" [llength $pins] $most_early]
