@@ -104,19 +104,18 @@ that does not exist yet are marked planned; those that a routed run now covers n
      - Reads are issued one step ahead and captured two edges after the macro's A_CLK edge,
        straight into the lane copies, under a two-cycle multicycle written from A_CLK. No
        macro is read in the cycle after a read.
-     - the SRAM wrapper's assertion in every run, and run R08, whose sign-off slack check
+     - the SRAM wrapper's assertion in every run, and run R11, whose sign-off slack check
        times every SRAM read path in both modes at all three corners and passes (worst
-       setup +0.119 ns, on an FFE sum, not on a read)
+       setup +0.134 ns, on an FFE sum, not on a read)
    * - DR-11. Clocking the SRAMs late on purpose makes their input hold worse (A_DIN needs
        1.04 ns at the slow corner), and every 0.5 ns of lateness adds a delay cell on about
        134 pins of each macro.
      - medium
      - The SRAM clocks are on time or slightly early, and the hold cells on the macro inputs
        are counted in the bank area.
-     - run R08: routed hold at the SRAM data inputs +0.197 ns (slow) and +0.058 ns (fast, the
-       block's worst), with 1,596 hold cells in the whole block. The SRAM clocks arrive 48 to
-       145 ps before the dsp_clk flops' median (``make report-sram-clocks``), though the tree
-       builder is not told to keep them so.
+     - run R11: routed hold at the SRAM data inputs +0.284 ns (slow); the block's worst hold
+       is +0.058 ns (fast). Each SRAM clock has its own buffer and arrives 112 to 291 ps
+       before the dsp_clk registers' median (``make check-sram-clocks``, in CI).
    * - DR-12. Metal4 is obstructed over the whole macro and Metal5 runs east-west, so a
        clock spine along the center line over the macro walls can neither branch nor hold a
        buffer, and the history band is boxed in.
@@ -124,9 +123,9 @@ that does not exist yet are marked planned; those that a routed run now covers n
      - The spine runs north-south on Metal4 along the east side of the west column, with
        Metal5 branches into each band, buffered there. History words are pipelined through
        the west column.
-     - run R08: the trunk report passes on 4,210 of 4,276 trunk nets (open, signoff/pending);
-       global routing ends with one gcell edge one track over the held-back capacity, in the
-       west column and not at the walls
+     - run R11: the trunk report passes on all 1,151 trunk nets; global routing ends with
+       one gcell edge one track over the held-back capacity, in the west column and not at
+       the walls
    * - DR-13. Only a lower bound was set on the FIFO depth (no underflow). A larger depth
        makes x[n] older than the newest symbol whose echo is in sample n, so the newest
        echo falls outside the canceller's taps.
@@ -142,7 +141,7 @@ that does not exist yet are marked planned; those that a routed run now covers n
      - Each domain takes the other's reset only through a two-flop synchronizer, as a
        synchronous clear of its own half of each handshake. Held data is not reset, and the
        control registers are sent again after either reset.
-     - ``+test=resets``, and the sign-off crossing check, which passes in runs R07 and R08
+     - ``+test=resets``, and the sign-off crossing check, which passes in runs R07, R08 and R11
    * - DR-15. A dsp reset during a register access can hang the port, because the
        acknowledge would have to come from a side that no longer knows the request.
      - high
@@ -166,6 +165,84 @@ that does not exist yet are marked planned; those that a routed run now covers n
        control bundle received since the release.
      - ``+test=dsp_reset`` with symbols and strobes during the clear and an access in the
        first cycle after the reset
+
+A review of the landed layout work (runs R05 to R08, their constraints and flow scripts)
+added DR-18 to DR-25, and a reading of the clock gate change of run R09 against the
+requirements and this specification alone added DR-26 to DR-28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-18. Every clock gate was split into leaf copies (1,903 gates), which made 4,276
+       trunk nets and 21.9 mW of clock power.
+     - high
+     - Gates stay near their registers with their own subtrees and are split only by band;
+       the repairs aim at 0.30 ns of setup to cover the clock path that gated and free
+       registers do not share.
+     - run R09 (the structures compared); run R11
+   * - DR-19. Trunk pins stepped down to Metal2 or Metal3 where their Metal4 landing was
+       taken (66 failing nets in R08).
+     - high
+     - Trunk levels of buffers whose pins stand apart, two empty sites beside each clock
+       cell, and a routed stage that moves an offending cell to a clear column and routes its
+       nets again.
+     - ``make check-clock-tree`` in CI; run R11, 0 of 1,151 trunk nets fail
+   * - DR-20. scan_en was held by case analysis in both modes, so its tree was never timed.
+     - medium
+     - In shift mode only scan_mode (and the reset pins) is held; scan_en is timed as a test
+       input with its 16 ns budget.
+     - the sign-off's slack and electrical checks in shift mode, runs R09 and R11
+   * - DR-21. CI no longer ran the early check on the placed design.
+     - medium
+     - ``make ci`` runs ``signoff run --early`` on the placed DEF.
+     - CI log
+   * - DR-22. The SRAM clocks were early only by chance.
+     - medium
+     - Each SRAM clock pin gets its own buffer at a tree level well before the registers'
+       median, and ``make check-sram-clocks`` (in CI) fails a clock after the median or more
+       than 0.5 ns before it.
+     - CI log; run R11
+   * - DR-23. Seven mutants survived without a better test, and the FIFO depth's upper bound
+       had no directed run.
+     - medium
+     - ``+test=tone,saturation,limits`` kills mutants 25 and 30; the other five are argued
+       equivalent; ``+test=depth`` checks both depth bounds.
+     - run R10
+   * - DR-24. The hand-off models and abstract were never compared with the block.
+     - medium
+     - ``make views`` runs ``make check-views``: each corner's model against flat timing, the
+       written constraints against the constraints, the abstract against the layout. It
+       found the models without derates on their outputs (the top now derates the block's
+       instance) and the constraint views written before extraction (fixed).
+     - ``make views``; the release run
+   * - DR-25. ``make signoff`` rebuilt nothing and ran none of the project's checks.
+     - medium
+     - It builds every result, runs the whole sign-off and then each project check, and
+       fails on any failure that ``signoff/pending`` does not list.
+     - run R11
+   * - DR-26. A leaf split of the gates on setup-critical paths, tried in run R09, splits
+       gates for a reason the plan does not give.
+     - high
+     - Taken out: a layout with the raised repair margins alone read more setup at sign-off
+       (+0.134 ns against +0.081 ns), so the band rule stands as written.
+     - run R09
+   * - DR-27. An SRAM clock with no bound on how early it may come takes setup margin from
+       the macro's address and write data.
+     - medium
+     - The SRAM clock check also fails a clock more than 0.5 ns before the registers'
+       median; the clock tree section gives the window.
+     - ``make check-sram-clocks``, seen to fail with the bound at 0.1 ns
+   * - DR-28. The comparison gave enable slack and skew from the layout's own timing and no
+       slow-corner or shift-mode hold.
+     - medium
+     - The final run gives the sign-off's skew, slew and hold at every corner in both modes;
+       the enable slack stays the layout's figure.
+     - run R11
 
 The first review left some detail to the design, which the specification and the interface
 document now settle: operand widths, the register map, the AGC loop, the reset lengths and

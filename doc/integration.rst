@@ -6,8 +6,8 @@ Grenadier-RXDSP is delivered to the PHY top as a hard block, ``rxdsp``, with
 TAIL_BANKS = 3. It sits between the AFE wrapper on its west side and the PCS on its east
 side, with the register port and the clocks on its north edge. The block uses every layer
 from Metal1 to TopMetal2 (signals up to Metal5, power on TopMetal1 and TopMetal2), so the
-top routes around it and not over it. Measured figures come from the whole sign-off run R08
-(layout of commit d11a5e0) unless another run is named.
+top routes around it and not over it. Measured figures come from the whole sign-off run R11
+(layout of commit 0d87c97) unless another run is named.
 
 Ports and budgets
 =================
@@ -25,25 +25,50 @@ register       north     management block       16 ns in and out, cfg_clk       
 test           north     scan controller        16 ns in and out, shift mode     20 fF
 ============== ========= ====================== ================================ ==============
 
-Inputs are timed with an sg13g2_buf_4 driver. The AFE pins sit at mid-height on the west
-edge and the PCS pins at mid-height on the east edge. The exact pin positions are those of
-the abstract (``rxdsp.lef``, see Hand-off views).
+Inputs are timed with an sg13g2_buf_4 driver. The pins sit as follows (from the routed DEF
+of run R11; the floorplan places them, so every layout of this outline has the same). The
+exact shapes are those of the abstract (``rxdsp.lef``, see Hand-off views), which the view
+check compares with the layout.
+
+=================================== ====== ====== ======== ===================================
+Pins                                Count  Edge   Layer    Position (um from the die's origin)
+=================================== ====== ====== ======== ===================================
+afe_adc_data                        10     west   Metal3   y 806.82 to 844.62
+afe_slicer_error, afe_error_valid,  16     west   Metal3   y 874.86 to 887.46
+afe_pga_gain, afe_adc_strobe
+pcs_tx_valid, pcs_tx_symbol,        6      east   Metal3   y 853.02 to 857.22
+pcs_rx_valid, pcs_rx_decision
+scan_in                             16     north  Metal4   x 11.04 to 394.08
+cfg_wdata, cfg_addr, cfg_rdata,     79     north  Metal4   x 395.04 to 492.96
+cfg_write, cfg_req, cfg_ack
+scan_out, scan_en, scan_mode        18     north  Metal4   x 407.52 to 431.52
+dsp_rst_n, cfg_rst_n                2      north  Metal4   x 432.48 and 460.32
+cfg_clk, dsp_clk                    2      north  Metal4   x 436.32 and 503.52
+=================================== ====== ====== ======== ===================================
+
+The north pins all lie over the west column, between x = 11 and 504 um.
 
 Clocks and resets
 =================
 
 dsp_clk (156.25 MHz, from the PHY PLL) and cfg_clk (25 MHz, from the management block) are
 asynchronous to each other and enter on the north edge. In scan shift both run at 40 ns on
-the same ports. The mean clock arrival at the port registers, from the clock pin, is the
-block's insertion delay; the top should balance its own registers on the AFE and PCS paths
-against it. The timing models carry it.
+the same ports. The mean clock arrival at the block's registers, from the clock pin, is the
+block's insertion delay (run R11, the sign-off's timing). The top balances the registers at
+the other end of the AFE and PCS paths to it: its own clock should reach them at about these
+times after it reaches the block's pin. The port budgets count from this arrival, and the
+timing models carry it in their clock tree delays, without the derates (see Hand-off views).
 
 ========== ============================== ============================== ==============================
 clock      slow_1p08V_125C                typ_1p20V_25C                  fast_1p32V_m40C
 ========== ============================== ============================== ==============================
-dsp_clk    2.009 ns                       1.311 ns                       0.905 ns
-cfg_clk    0.613 ns                       0.418 ns                       0.303 ns
+dsp_clk    1.992 ns                       1.335 ns                       0.942 ns
+cfg_clk    0.573 ns                       0.390 ns                       0.282 ns
 ========== ============================== ============================== ==============================
+
+The registers at the ports lie within 0.046 ns of the dsp_clk mean at the slow corner and
+within 0.098 ns of the cfg_clk mean (run R11, port skew). The SRAM clocks arrive 112 to 291
+ps before the dsp_clk registers' median at the slow corner.
 
 dsp_rst_n and cfg_rst_n are active low, asserted asynchronously and released inside the
 block. Each must be held low for at least 4 cfg_clk cycles (160 ns) with both clocks
@@ -74,22 +99,36 @@ between them. This block's share is 2% of 1.2 V (24 mV) per rail, counted from t
 ends to the cells' rails. The drop of the top's grid up to the straps' ends belongs to the
 top's share and comes in addition. The specification estimated the block's power at
 157 mW at the typical corner and the full rate, and its drop at 9.6 mV per rail; the routed
-block measures far less (below).
+block measures far less (below). The sign-off fed the grid over the TopMetal2 pins, so the
+figures below are the block's own share, from the straps' ends to the cells.
 
 =============================== ==================================================
-Figure                          Value
+Figure                          Value (run R11)
 =============================== ==================================================
 die size                        2483.46 x 1655.64 um, frozen from run R05
-cell count                      111,181 after synthesis, 138,593 placed and routed
+cell count                      111,181 after synthesis, 138,157 placed and routed
 SRAM macros                     7
-power at the workload           54.3 mW at the typical corner, 21.9 mW of it clock
-static drop, VDD and VSS        2.0 mV (0.167%) and 1.71 mV (0.142%)
+power at the workload           43.2 mW at the typical corner, 10.7 mW of it clock
+static drop, VDD and VSS        2.62 mV (0.219%) and 2.12 mV (0.176%)
 clock insertion delay           see Clocks and resets
 scan chain lengths              16 chains of 1,020 or 1,021 flops
 =============================== ==================================================
 
 The outline is frozen, so the die size stays as it is unless an RTL change with its own
 reason needs more room.
+
+Scan
+====
+
+The block has full scan in 16 chains of 1,020 or 1,021 flops (16,330 in all), stitched by
+location after placement, scan_in[i] to scan_out[i]. One chain passes from the cfg_clk tree to
+the dsp_clk tree through a lockup latch (sg13g2_dllrq_1), so skew between the trees cannot lose
+or repeat a bit. In shift, scan_mode is held at 1: it bypasses both reset synchronizers and
+holds every SRAM disabled. scan_en selects the scan inputs and opens every clock gate; the
+tester drives it with the 16 ns budget of the test port, and the sign-off times it so in shift
+mode. Both clocks run at 40 ns and both resets are held inactive while shifting. In mission
+mode the top ties scan_en and scan_mode to 0. ``make scan-shift`` shifts a pattern through
+every chain of the routed netlist (run R11: 2,108 shifts, every chain passes).
 
 Hand-off views
 ==============
@@ -139,5 +178,28 @@ outputs' setup reads tighter than flat, most at the fast corner. The resets and 
 ports, which mission mode bounds to one period instead of giving them a budget, have no such
 arc in a model and are not compared.
 
-The clock trunk report of ``make check-clock-tree`` (``build/check_clock_tree.rpt``) lists
-every clock trunk segment with its layer and width.
+The clock trunk report, ``rxdsp_clock_tree.rpt`` among the views, lists every clock net of
+both clocks, as trunk (from the port down to the last buffer above the registers, through
+the clock gates) or leaf (from that buffer to the register and macro clock pins), with its
+pins, its wire length on each layer from Metal1 to Metal5, its rule width, its narrowest
+wire, its tapers and a verdict. A trunk net passes with every segment on Metal4 or Metal5 at
+the rule's 0.40 um, pieces below Metal4 of at most 1 um each and in all no more than 1 um a
+pin (the via landings), and narrowed ends of at most 4 um at pins; a leaf net passes on
+Metal2 and Metal3. The last lines give the counts and ``CLOCK TREE PASS`` or the number of
+failing nets. In run R11 all 1,151 trunk and 3,864 leaf nets pass.
+
+What was not checked
+====================
+
+- The timing models' clock tree delays carry no derates, and no check compares them with
+  the flat block; a top that balances its tree to them sees the block's latency without
+  derates (use the table above).
+- The models leave out the exceptions with -through or -to and read tighter than flat by up
+  to 40 ps; a fast model written with the slow derates would read only tighter and pass the
+  view check.
+- The resets and scan ports are bounded in mission mode to one period, have no budget arc in
+  a model, and are not compared.
+- Antenna data of the abstract, the netlist view and the SPEF contents are not compared with
+  the layout.
+- Shift mode has no timing model; its constraints view is checked against the constraints.
+- The echo delay of the real AFE path, which sets FIFO.depth, is measured at chip level.

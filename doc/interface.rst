@@ -270,6 +270,15 @@ after the symbol was at the PCS port, and the elastic buffer can swing by 2 symb
 way, the depth must be 6. A depth of 8 would leave the echo of the two newest symbols
 uncancelled in every sample, and a depth of 2 would let the FIFO run empty.
 
+The bench run ``depth`` (an echo delay of 5, strobes up to 2 symbols ahead and 3 behind)
+shows both bounds at the slicer error. Depths of 5 and 4 cancel the echo as the reference
+does, and a depth of 8 leaves the newest symbol's echo in the errors (23.7 of its 24).
+Depths of 6 and 7, tried once outside the bench, still cancelled it there: the FFE's cursor
+sits at tap 2 after reset and brings a sample to the slicer two symbols later, where the
+canceller's first taps still reach that echo. The bound depth <= L holds for the
+canceller's own alignment all the same. At the full rate the smallest safe depth is J + 2,
+as the note above says.
+
 The reset value of 4 suits an echo delay of 4 symbol periods. Chip integration sets the
 depth for its own AFE path, then applies a dsp reset so that the new depth is used.
 

@@ -697,26 +697,44 @@ across the channel to bank 2), buffered inside the bands. A second spine in the
 channel between the bank columns is added if its width allows. The spine cannot run over the
 macro walls, where Metal4 is blocked and no buffer can be placed.
 
-Leaf nets, below the last trunk buffer, route on Metal2 and Metal3, and the clock gates sit
-at the leaf level. The kit's Liberty limits the fanout of all cells to 8, clock cells included,
-so the 16,330 flops need about 2,050 leaf nets and four levels of buffers above
-them. The port registers hang near the mean clock arrival, since the port budgets count from it.
+Leaf nets, below the last trunk buffer, route on Metal2 and Metal3. The kit's Liberty limits
+the fanout of all cells to 8, clock cells included, so the 16,330 flops need about 2,050 leaf
+nets and four levels of buffers above them. The port registers hang near the mean clock
+arrival, since the port budgets count from it.
 
 Synthesis gives each enable one clock gate, however many registers it gates: 267 gates, up to
-768 registers on one gate in a bank's lanes. After global placement the flow splits every gate
-with more than eight sinks into copies that share its clock, enable and test enable, each
-driving one cluster of at most eight nearby sinks (``flow/clock_gates.tcl``), so that the tree
-runs ungated down to the gates and each gate drives one leaf net. Where one gate feeds
-another, the inner one is split first and its copies count as sinks of the outer one, so
-those registers pass two gates at the leaf level. The price is clock power: the buffers above
-the gates now toggle every cycle. The enables fan out to the copies through buffer trees that
-the placement repair builds.
+768 registers on one gate in a bank's lanes. Each gate stays where the placer puts it, near
+its registers, and the tree builder gives it a subtree of its own. A gate is split only where
+its registers lie in more than one band, since a subtree that reaches through a band's edge
+runs round a macro wall. After global placement the band that holds most of its registers
+keeps the gate, and each other band gets a copy at the middle of its registers, with the same
+clock, enable and test enable (``flow/clock_gates.tcl``; 26 gates get 27 copies). Where one gate
+feeds another, the inner one is split first.
 
-The SRAM clock pins hang on the register tree and are clocked on time or slightly early,
-never late. Their reads have two cycles, and their inputs need up to 1.04 ns of hold at the
-slow corner, which a late clock would make worse. The project's trunk report shows each trunk
-segment on Metal4 or Metal5 at double width, with only via stacks below. cfg_clk drives a
-small tree over the north of the west column under the same rules.
+We chose this over gates at the leaf level by measurement (run R09). Splitting every gate into
+leaf copies (run R08, 1,903 gates) made four times the trunk nets and cost 21.9 mW of clock
+power against 10.7 mW here (run R11). It gave better setup, because a register behind a gate high in
+the tree shares less of its clock path with an ungated neighbour, and the 12% late and 5%
+early derates act on the rest. The repairs after placement and after the tree therefore aim at
+0.30 ns of setup, which takes that unshared path into account. The gate enables meet with over
+0.9 ns to spare.
+
+Each trunk pin rises to Metal4 in a stack straight above it, and the landing takes the trunk
+rule's width and spacing, so the tree builds its trunk levels from buffers of size 4 and up,
+whose input and output pins stand far enough apart, and uses the small buffers only at the
+leaves. Every clock cell keeps two empty sites on each side. After routing, a clock cell whose
+trunk pin still finds its column taken by another trunk wire is moved by whole sites to a clear
+column and its nets are routed again (``flow/trunk_pins.tcl``). The root buffers sit with their
+input pin under the clock port.
+
+The SRAM clock pins are clocked on time or slightly early, never late. Their reads have two
+cycles, and their inputs need up to 1.04 ns of hold at the slow corner, which a late clock
+would make worse. Each SRAM clock pin gets a buffer of its own beside the pin, hung at the
+first tree level that arrives at least 0.15 ns before the registers' median. ``make
+check-sram-clocks`` fails a routed SRAM clock after the median at the slow corner, or more than
+0.5 ns before it (the address and write data have about 5 ns to spare). The project's trunk
+report shows each trunk segment on Metal4 or Metal5 at double width, with only via stacks
+below. cfg_clk drives a small tree over the north of the west column under the same rules.
 
 
 Verification
@@ -751,14 +769,19 @@ Run                                  What it shows
                                      steps of a tail period
 ``+test=fifo``                       underflow, overflow, the illegal symbol and strobes
                                      one cycle apart
-``+test=tone``                       narrowband tone, mean square error of the last 500
-                                     symbols at least 6 dB below that of the first 500
+``+test=tone,saturation,limits``     narrowband tone, mean square error of the last 500
+                                     symbols at least 6 dB below that of the first 500;
+                                     saturation of the sums; the AGC gain held at its
+                                     floor and a notch tap landing on its rounding point
+``+test=depth``                      FIFO depths within the bounds cancel the echo as the
+                                     reference does; a depth past the upper bound leaves
+                                     the newest echo in the slicer errors
 ``+test=bursts``, random start       as above, from a random start state (seed 7)
 ``+test=dsp_reset``, random start    as above, from a random start state (seed 19)
 ==================================== ====================================================
 
 Every run checks the cfg protocol, that no output is unknown after reset, and that valid
-pulses come only for accepted strobes. All eleven runs pass in the sign-off's bench check.
+pulses come only for accepted strobes. All twelve runs pass in the sign-off's bench check.
 
 =================================== ==========================================
 Result                              Value
@@ -771,14 +794,15 @@ tone, mean square error             988 to 162 (7.8 dB) at three banks
 With the vectors generated for four banks the tone case goes from 988 to 178 (7.4 dB) in
 the model.
 
-Two scripts of our own add checks. The derate check passes on the synthesized netlist, and
-the floorplan check passes on the placement of run R02, which leaves the scan chains
-unjudged. On the routed layout three more project checks run: a scan shift simulation
-through all sixteen chains (``make scan-shift``), a short four-state simulation in which no
-output is unknown in or after reset (``make xcheck``), and the clock trunk report
-(``make check-clock-tree``). Each was seen to fail on a bad input, and run R05 lists them.
-The equivalence check proves the routed netlist equal to the RTL in two steps, through the
-netlist written before the clock gates are split (``make equiv-final``, run R08).
+Scripts of our own add checks. The derate check passes on the synthesized netlist, and the
+floorplan check on the placement. On the routed layout the project's checks are a scan shift
+simulation through all sixteen chains (``make scan-shift``), a short four-state simulation in
+which no output is unknown in or after reset (``make xcheck``), the clock trunk report
+(``make check-clock-tree``), the SRAM clock arrivals (``make check-sram-clocks``) and the
+checks of the hand-off views (``make check-views``). Each was seen to fail on a bad input. The
+equivalence check proves the routed netlist equal to the RTL in two steps, through the netlist
+written before the clock gates are split (``make equiv-final``). ``make signoff`` runs them all
+after the whole sign-off.
 
 Known weaknesses
 ----------------
@@ -794,10 +818,9 @@ them keep random start values. Silicon applies the asynchronous reset by its lev
 leave synthesis as it is. Turning inferred gating off would cure the plain simulation for
 2.4% more cells.
 
-The clock trunk report still fails on 66 of the 4,276 trunk nets: each has a short piece on
-Metal2 or Metal3 at a buffer pin where another trunk net's Metal4 wire crosses the pin's
-column. Global routing ends with one gcell edge one track over the capacity held back for the
-detailed router. Both are open and described in run R08.
+Global routing ends with one gcell edge one track over the capacity held back for the
+detailed router, with free tracks, in the FFE's adder logic in the west column (run R09).
+Detailed routing is clean.
 
-Splitting the clock gates to the leaf level raised the clock's share of the workload's power
-from 8.9 mW to 21.9 mW (runs R07 and R08).
+Five mutants of the sign-off's mutation check survive. Run R10 argues each one equivalent to
+the design; no formal proof backs that.

@@ -2,7 +2,9 @@ Runs
 ====
 
 One line for each run that decided something. WNS and TNS are setup at the slow corner on
-dsp_clk, hold at the fast corner; "-" where the stage did not give the figure.
+dsp_clk, hold at the fast corner; "-" where the stage did not give the figure. The R09 trials
+are layouts built outside the repository's history, timed by the sign-off's slack check
+alone; their record describes each.
 
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================
 run   commit      banks  stage      WNS ns   TNS ns    hold ns   overflow   DRC   area um2 (utilization)      record
@@ -18,4 +20,9 @@ R06A  03c49a9     3      sign-off   -0.0065  -0.0065   +0.0015   -          0   
 R06B  b989704     3      sign-off   +0.092   0.000     +0.025    30 edges   0     2,482,528 (62%)             R06-whole-signoff
 R07   597ad06     3      sign-off   +0.037   0.000     +0.005    0 edges    0     2,484,825 (62%)             R07-whole-signoff
 R08   d11a5e0     3      sign-off   +0.119   0.000     +0.058    1 edge     0     2,543,073 (63%)             R08-whole-signoff
+R09C1 -           3      sign-off   -0.113   -1.286    +0.042    1 edge     -     (63%)                       R09-clock-structure
+R09F  -           3      sign-off   +0.081   0.000     +0.060    -          -     (63%)                       R09-clock-structure
+R09G  44d6e3b     3      sign-off   -0.005   -0.013    +0.045    -          -     (63%)                       R09-clock-structure
+R10   f171b14     3      mutants    -        -         -         -          -     -                           R10-mutants-and-depth
+R11   0d87c97     3      sign-off   +0.134   0.000     +0.058    1 edge     0     2,525,366 (62.8%)           R11-whole-signoff
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

@@ -8,25 +8,27 @@ error. It takes one 10-bit ADC sample and one transmit symbol every second cycle
 seven 64x64 SRAMs, to be closed for AEC-Q100 Grade 1 with the aging derates of the
 specification.
 
-![Routed design, layout of run R08](runs/final.png)
+![Routed design, layout of run R11](runs/final.png)
 
 The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review
 table `doc/design_review.rst` and the notes for chip integration `doc/integration.rst`.
 
 ## Status
 
-**SIGNOFF PASS** on the layout of commit d11a5e0 (run R08: `signoff run signoff/rxdsp.toml
---record`, every check, both modes, slow, typical and fast corners, the workload's power and
-the static IR drop): 29 checks passed; frozen, rebuilt, levels and faults had nothing to judge
-and record wrote `runs/signoff.csv`. The later commits up to this README's leave that layout as
-it is: the same final DEF and netlist, and the same GDS records but for the date fields, which
-the GDS no longer carries. The figures below name their run;
-`runs/table.rst` gives the commit of each, and `runs/R08-whole-signoff.rst` holds the report's
-lines.
+**SIGNOFF PASS** on the layout of commit 0d87c97 (run R11: `make signoff`, whose sign-off run
+was `signoff run signoff/rxdsp.toml -j 8 --record`, every check, both modes, slow, typical and
+fast corners, the workload's power and the static IR drop): 29 checks passed; frozen,
+rebuilt, levels and faults had nothing to judge, and record wrote `runs/signoff.csv`. The
+project's own checks passed on the same layout: scan shift, four-state outputs, floorplan,
+derates, the clock trunk report, the SRAM clocks and the hand-off views. `signoff/pending` is
+empty. The figures below name their run; `runs/table.rst` gives the commit of each, and
+`runs/R11-whole-signoff.rst` holds the report's lines. The commits after 0d87c97 up to this
+README's change no layout.
 
-Two targets that the sign-off does not measure are still open, each with its figure below:
-the project's clock trunk report (66 of 4,276 trunk nets fail) and global routing (one gcell
-edge one track over the capacity held back for detailed routing, none over its tracks).
+One target that the sign-off does not measure stays open: global routing ends with one gcell
+edge one track over the capacity held back for detailed routing (detailed routing is clean).
+
+Release 1.0 is not declared yet: its `make signoff` from a clean clone has not been run.
 
 **RTL freeze.** The RTL is frozen at commit d9a179a, the last change under `rtl/`. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its
@@ -34,84 +36,74 @@ commit.
 
 **Outline.** The die is 2483.46 x 1655.64 um, die_area_um2 = 4,111,716, from the placed area
 (2,412,205 um2 of cells and macros) at 60% starting utilization, 1.5:1 (run R05,
-`scripts/die_outline.py`). The floorplan script holds it in `frozen_die`.
+`scripts/die_outline.py`). The floorplan script holds it in `frozen_die`, and the limits hold
+it as a goal.
 
 This one level is the whole hierarchy: the block is flat, and the sign-off times it flat, so
 no flat-timing script across partitions is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 symbol in 2 cycles | 2.0 cycles per symbol | R08 (bench, workload run) |
-| latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | R08 (bench, every traffic run) |
-| size | about 108,000 cells | 111,181 cells after synthesis, 109,208 without buffers and ties | R08 |
-| setup, slow corner, aging derates | WNS >= 0 | +0.119 ns | R08 |
-| hold, all corners | >= 0 | +0.058 ns (mission mode, fast corner); shift mode +0.080 ns | R08 |
-| starting utilization | 60% | 60.0% at placement (R05); 63.3% routed | R05, R08 |
+| throughput | 1 symbol in 2 cycles | 2.0 cycles per symbol | R11 (bench, workload run) |
+| latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | R11 (bench, every traffic run) |
+| size | about 108,000 cells | 111,181 cells after synthesis, 109,208 without buffers and ties | R11 |
+| setup, slow corner, aging derates | WNS >= 0 | +0.134 ns (mission mode); shift mode +5.12 ns | R11 |
+| hold, all corners | >= 0 | +0.058 ns (fast, both modes); +0.284 ns at the slow corner | R11 |
+| die area | 4,111,716 um2 at most | 4,111,716 um2 | R11 (goals) |
+| starting utilization | 60% | 60.0% at placement (R05); 62.8% routed | R05, R11 |
 | outline | 1.5:1, long east-west | 2483.46 x 1655.64 um | R05 |
-| transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes | R08 |
-| clock skew at port registers, clock slew | sign-off limits | 0.052 ns (dsp_clk, slow), 126 ps | R08 |
-| SRAM clocks | on time or slightly early, never late | 48 to 145 ps before the dsp_clk flops' median (2.044 ns, slow corner, layout's extraction) | R08 (`make report-sram-clocks`) |
-| clock gates at the leaf level | each gate drives one leaf net | 1,903 gates of at most 8 sinks (267 from synthesis, split after placement) | R08 |
-| clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | leaves clean; 66 of 4,276 trunk nets fail (listed in signoff/pending) | R08 |
-| global routing | no overflow | no edge over its tracks; 1 gcell edge one track over the capacity held back for detailed routing | R08 |
-| detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R08 |
-| DRC, LVS | clean | pass | R08 |
-| static IR drop | 2% per rail | 0.167% VDD (2.0 mV), 0.142% VSS, fed over the TopMetal2 pins | R08 |
-| power, workload | reported | 54.3 mW (clock 21.9 mW) | R08 |
-| equivalence with the RTL | routed netlist equal to RTL | proved by the project's check in two steps (RTL to the netlist before the clock gate split, then to the routed netlist); the sign-off's rtl check passes (15,660 registers proved, the rest over 64 random runs with no difference) | R08 |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R08 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | R08 |
-| gate-level simulation | bench passes from random starts | 24 of 24 | R08 |
-| scan | 16 chains within one flop, shift through each | 1,020 to 1,021 flops; every chain shifts | R08 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` | R08 |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS | R08 |
+| transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes in both modes, scan_en's tree included | R11 |
+| clock skew at port registers, clock slew | sign-off limits | 0.046 ns (dsp_clk, slow), 126 ps | R11 |
+| SRAM clocks | on time or slightly early, never late | 112 to 291 ps before the dsp_clk registers' median (1.935 ns, slow corner); `make check-sram-clocks` in CI | R11 |
+| clock gates | near their registers, split only by band | 294 gates (267 from synthesis, 27 band copies) | R11 |
+| clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | clean: 1,151 trunk and 3,864 leaf nets | R11 |
+| global routing | no overflow | no edge over its tracks; 1 gcell edge one track over the capacity held back for detailed routing | R11 |
+| detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R11 |
+| DRC, LVS | clean | pass | R11 |
+| static IR drop | 2% per rail | 0.219% VDD (2.62 mV), 0.176% VSS, fed over the TopMetal2 pins | R11 |
+| power, workload | reported | 43.2 mW (clock 10.7 mW; R08 with all gates at the leaves: 54.3 and 21.9 mW) | R11 |
+| equivalence with the RTL | routed netlist equal to RTL | the project's check proves it in two steps in CI (RTL to the netlist before the band split, then to the routed netlist); the sign-off's rtl check passes (15,660 registers proved, the rest over 64 random runs with no difference) | R11 |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R11 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; the five survivors argued equivalent in R10 | R11 |
+| gate-level simulation | bench passes from random starts | 24 of 24 | R11 |
+| scan | 16 chains within one flop, shift through each | 1,020 to 1,021 flops; every chain shifts | R11 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, trunk report | built and checked by `make views` | R11 |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS | R11 |
 
 ## Closed and open
 
 Closed: the specification and review table, the reference model and its vectors, the full
-RTL (frozen), the testbench with twelve runs, constraints by mode, the flow from RTL to GDS
-(scan stitching, leaf-level clock gates, clock trees, routing, routed repair, fill, GDS), the
-hand-off views, the project's own checks (derates, floorplan, scan shift, four-state outputs,
-clock trunks), coverage in CI, and a whole sign-off run that passes (R08).
+RTL (frozen), the testbench with twelve runs, constraints by mode (scan_en timed in shift),
+the flow from RTL to GDS (scan stitching, band-split clock gates, clock trees, routing, routed
+repair, the trunk pin stage, fill, GDS), the hand-off views and their checks, the project's own
+checks (derates, floorplan, scan shift, four-state outputs, clock trunks, SRAM clocks, views),
+the early check and coverage in CI, and a whole sign-off run with the project's checks that
+passes (R11).
 
-Open:
+Open and known weak:
 
-- The project's trunk report fails on 66 of 4,276 trunk nets: each has one or two pieces of
-  up to 5.7 um on Metal2 or Metal3 at a buffer pin. On the case read in run R08 another trunk
-  net's Metal4 wire runs over the pin's column, and the router steps along Metal3 to a free
-  Metal4 track (signoff/pending). Splitting the clock gates tripled the trunk nets, and the
-  count rose from 30 (R07) with them: the tree builder puts an inverter behind 1,880 of the
-  1,903 gates (the kit's only gate cell is of size 1), so each short net from a gate to its
-  inverter is trunk too (3,535 of the 4,276). Of the 66 failing nets, 47 are the tree's last
-  level feeding the gates and 19 such nets behind a gate. Halving the trunk spacing gave 67.
-  Four sinks a gate in place of eight gave 34 failing nets but 3,807 gates, more clock power
-  in the layout's own estimate and five edges over capacity in global routing, so it was not
-  taken.
 - Global routing ends with one gcell edge one track over the capacity held back for the
-  detailed router (none over its tracks), in the dense logic of the west column. Tried:
-  routability-driven placement and narrow rail via stacks (which cleared it before the clock
-  gates were split, R07); then, on the split-gate layout, three more passes of the
-  incremental update, a full new route after the repair and 0.10 held back on Metal4, each
-  still ending with one edge somewhere else; 0.60 held back on Metal2, which ended clean
-  with the earlier repair margins and with one edge with the final ones; and a placement
-  density of 0.65, which cleared it but left setup at +0.206 ns in the layout's own timing,
-  too little for the sign-off's extraction. The edge moves from run to run, one track over,
-  always with free tracks.
-- The project's equivalence check proves the routed netlist equal to the RTL in two steps,
-  through the netlist written before the clock gates are split. In one step, with the 1,636
-  gate copies to place, it had no verdict after 2,340 s.
-- Splitting the clock gates costs power: the tree above the gates toggles every cycle. The
-  workload's power rose from 41.1 mW (R07) to 54.3 mW, and the clock's share from 8.9 to
-  21.9 mW.
-- The SRAM clocks come out 48 to 145 ps before the registers' median arrival, as the plan
-  asks, but the tree builder is not told to keep them so; a later layout may differ, and
-  `make report-sram-clocks` shows it.
-- scan_en is held by case analysis in both modes, so its buffer tree is not timed after
-  routing.
+  detailed router (two during the routed repair's updates), with free tracks, in the FFE's
+  adder logic in the west column at (345.6, 446.4) to (374.4, 475.2) um. Detailed routing is
+  clean. Tried before (R08): routability-driven placement, narrow rail via stacks, more
+  incremental passes, a full route after repair, more held back on Metal4 and Metal2, and a
+  lower placement density, which cleared it at too high a setup cost. A local density limit
+  over those adders is the next try (run R09).
+- Setup is +0.134 ns at sign-off, on the FFE's sums behind a gate against ungated launches;
+  the layout's own timing reads 0.12 ns more, and the flow's repair margins (0.30 to 0.35 ns)
+  cover that difference.
+- The equivalence check runs in two steps, through the netlist written before the band split.
+- Five mutant survivors (14, 26, 93, 94, 104) are argued equivalent in `runs/R10-mutants-and-depth.rst`
+  with a lockstep comparison over the bench's stimulus, not proved.
+- The timing models carry no derates on their output arcs and clock tree delays, whatever the
+  constraints give; the top derates the block's instance (`doc/integration.rst`), and the
+  view check's tolerance lets a model read up to 40 ps tighter than flat, so a fast model
+  written with the slow derates would pass it.
 - A plain two-state gate simulation from a random start fails where a reset is held from
   power-up (the inferred clock gates stay shut); the sign-off's gate simulation, which
   applies such a reset, passes. See the plan's known weaknesses.
-- Seven mutant survivors, read in `runs/R03-ci-checks.rst`, still want better tests.
+- FIFO depths one or two past the upper bound still cancel the echo at the slicer in a trial
+  outside the bench; the interface document says why.
 
 ## Tools
 
@@ -125,13 +117,14 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make ci                # the test command, which .ci/run calls
     make bench             # the testbench, every run
     make gds               # the flow from RTL to GDS
+    make views             # the hand-off views in build/views, and their checks
+    make signoff           # everything from the checkout, the whole sign-off and the project's checks (about an hour)
+    make signoff-early     # the sign-off's early check on the placed design
     make signoff-layout    # the sign-off's layout and timing checks on the routed design
     make equiv-final       # the routed netlist against the RTL
     make scan-shift        # shift through every scan chain of the routed netlist
     make xcheck            # four-state check of the outputs after reset
     make check-clock-tree  # the clock trunk report
-    make views             # the hand-off views in build/views
-    make report-sram-clocks  # clock arrival at each SRAM against the registers
-    make signoff           # the whole sign-off run (about half an hour)
+    make check-sram-clocks # clock arrival at each SRAM against the registers
 
 The build folder `build/` is made by the flow; keep it out of the repository.
