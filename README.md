@@ -105,6 +105,17 @@ Open and known weak:
 - FIFO depths one or two past the upper bound still cancel the echo at the slicer in a trial
   outside the bench; the interface document says why.
 
+## Release 1.0
+
+Release 1.0 is the block as signed off in run R11, with TAIL_BANKS = 3 (three tail banks of
+128 taps, seven SRAMs). It contains the RTL, the specification, interface and integration
+documents, the reference model and its vectors, the testbench, the constraints of both modes,
+the flow from RTL to GDS, the sign-off configuration and limits, and the project's checks.
+The hand-off views (GDS, abstract, timing models and parasitics per corner, netlist, both
+modes' constraints and the trunk report) are built from the checkout by `make views` and are
+not committed. Known limits are those under Open and known weak above; TAIL_BANKS = 2, 4 and 5
+were synthesized and floorplanned (runs R01, R04) but not laid out or signed off.
+
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS
