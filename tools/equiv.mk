@@ -51,6 +51,10 @@ equiv: $(EQUIV_NETLIST)
 #
 # For a netlist whose clock gates were split into copies after synthesis: the registers pair one to one
 # (strict mode), the copies of a clock gate are taken for the gate, and the scan ports are compared too.
+# Synthesis gives some enables two gates under the same parent, and a copy of one cannot then be told from
+# a copy of the other (27 gates without a partner on the layout of run R11). Both netlists' library gates
+# are therefore read as the enables of their flops; a copy on the wrong enable still fails (561 registers
+# without a partner).
 EQUIV_GOLDEN ?=
 
 .PHONY: equiv-netlists
@@ -67,6 +71,7 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
 	  echo "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
 	  echo "registers: paired"; \
 	  echo "cloned_gates: allow"; \
+	  echo "clock_gates: as_enables"; \
 	  echo "clock: ['dsp_clk', 'cfg_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "threads: $(TOOL_THREADS)"; \
