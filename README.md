@@ -15,20 +15,22 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 
 ## Status
 
-**SIGNOFF PASS** on the layout of commit 0d87c97 (run R11: `make signoff`, whose sign-off run
-was `signoff run signoff/rxdsp.toml -j 8 --record`, every check, both modes, slow, typical and
-fast corners, the workload's power and the static IR drop): 29 checks passed; frozen,
-rebuilt, levels and faults had nothing to judge, and record wrote `runs/signoff.csv`. The
-project's own checks passed on the same layout: scan shift, four-state outputs, floorplan,
-derates, the clock trunk report, the SRAM clocks and the hand-off views. `signoff/pending` is
-empty. The figures below name their run; `runs/table.rst` gives the commit of each, and
-`runs/R11-whole-signoff.rst` holds the report's lines. The commits after 0d87c97 up to this
-README's change no layout.
+**Release 1.0, SIGNOFF PASS.** Release 1.0 is the commit that adds `runs/R12-release-1.0.rst`.
+Its release run (R12) was `make signoff` from a clean clone of commit 88628ac: it built
+everything from the checkout, ran the whole sign-off (every check, both modes, slow, typical
+and fast corners, the workload's power and the static IR drop) and then the project's checks
+(scan shift, four-state outputs, floorplan, derates, the clock trunk report, the SRAM clocks
+and the hand-off views). Verdict `SIGNOFF PASS rxdsp: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`, and every project check passed, in 62 minutes. lock had nothing to
+compare in the clone's folder; run R11 (`make signoff` with `--record` in the project's own
+folder, on the identical layout of commit 0d87c97) compared the locked limits and passed, and
+wrote `runs/signoff.csv`. The commits after 88628ac change only CI's equivalence job (clock
+gates read as enables between two netlists, which `make signoff` does not run) and documents.
+`signoff/pending` is empty. The figures below name their run; `runs/table.rst` gives the
+commit of each.
 
 One target that the sign-off does not measure stays open: global routing ends with one gcell
 edge one track over the capacity held back for detailed routing (detailed routing is clean).
-
-Release 1.0 is not declared yet: its `make signoff` from a clean clone has not been run.
 
 **RTL freeze.** The RTL is frozen at commit d9a179a, the last change under `rtl/`. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its
@@ -46,29 +48,29 @@ no flat-timing script across partitions is needed.
 |---|---|---|---|
 | throughput | 1 symbol in 2 cycles | 2.0 cycles per symbol | R11 (bench, workload run) |
 | latency, strobe to decision | at most 12 cycles, fixed | 11 cycles, min = max | R11 (bench, every traffic run) |
-| size | about 108,000 cells | 111,181 cells after synthesis, 109,208 without buffers and ties | R11 |
-| setup, slow corner, aging derates | WNS >= 0 | +0.134 ns (mission mode); shift mode +5.12 ns | R11 |
-| hold, all corners | >= 0 | +0.058 ns (fast, both modes); +0.284 ns at the slow corner | R11 |
+| size | about 108,000 cells | 111,181 cells after synthesis, 109,208 without buffers and ties | R11, R12 |
+| setup, slow corner, aging derates | WNS >= 0 | +0.134 ns (mission mode); shift mode +5.12 ns | R11, R12 |
+| hold, all corners | >= 0 | +0.058 ns (fast, both modes); +0.284 ns at the slow corner | R11, R12 |
 | die area | 4,111,716 um2 at most | 4,111,716 um2 | R11 (goals) |
 | starting utilization | 60% | 60.0% at placement (R05); 62.8% routed | R05, R11 |
 | outline | 1.5:1, long east-west | 2483.46 x 1655.64 um | R05 |
-| transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes in both modes, scan_en's tree included | R11 |
-| clock skew at port registers, clock slew | sign-off limits | 0.046 ns (dsp_clk, slow), 126 ps | R11 |
-| SRAM clocks | on time or slightly early, never late | 112 to 291 ps before the dsp_clk registers' median (1.935 ns, slow corner); `make check-sram-clocks` in CI | R11 |
-| clock gates | near their registers, split only by band | 294 gates (267 from synthesis, 27 band copies) | R11 |
-| clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | clean: 1,151 trunk and 3,864 leaf nets | R11 |
-| global routing | no overflow | no edge over its tracks; 1 gcell edge one track over the capacity held back for detailed routing | R11 |
-| detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R11 |
-| DRC, LVS | clean | pass | R11 |
-| static IR drop | 2% per rail | 0.219% VDD (2.62 mV), 0.176% VSS, fed over the TopMetal2 pins | R11 |
-| power, workload | reported | 43.2 mW (clock 10.7 mW; R08 with all gates at the leaves: 54.3 and 21.9 mW) | R11 |
-| equivalence with the RTL | routed netlist equal to RTL | the project's check proves it in two steps in CI (RTL to the netlist before the band split, then to the routed netlist); the sign-off's rtl check passes (15,660 registers proved, the rest over 64 random runs with no difference) | R11 |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R11 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; the five survivors argued equivalent in R10 | R11 |
-| gate-level simulation | bench passes from random starts | 24 of 24 | R11 |
-| scan | 16 chains within one flop, shift through each | 1,020 to 1,021 flops; every chain shifts | R11 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, trunk report | built and checked by `make views` | R11 |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS | R11 |
+| transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes in both modes, scan_en's tree included | R11, R12 |
+| clock skew at port registers, clock slew | sign-off limits | 0.046 ns (dsp_clk, slow), 126 ps | R11, R12 |
+| SRAM clocks | on time or slightly early, never late | 112 to 291 ps before the dsp_clk registers' median (1.935 ns, slow corner); `make check-sram-clocks` in CI | R11, R12 |
+| clock gates | near their registers, split only by band | 294 gates (267 from synthesis, 27 band copies) | R11, R12 |
+| clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | clean: 1,151 trunk and 3,864 leaf nets | R11, R12 |
+| global routing | no overflow | no edge over its tracks; 1 gcell edge one track over the capacity held back for detailed routing | R11, R12 |
+| detailed routing, antennas | no violation | none; the sign-off's routing and antenna checks pass | R11, R12 |
+| DRC, LVS | clean | pass | R11, R12 |
+| static IR drop | 2% per rail | 0.219% VDD (2.62 mV), 0.176% VSS, fed over the TopMetal2 pins | R11, R12 |
+| power, workload | reported | 43.2 mW (clock 10.7 mW; R08 with all gates at the leaves: 54.3 and 21.9 mW) | R11, R12 |
+| equivalence with the RTL | routed netlist equal to RTL | the project's check proves it in two steps in CI (RTL to the netlist before the band split, then to the routed netlist, reading library clock gates as enables); the sign-off's rtl check passes (15,660 registers proved, the rest over 64 random runs with no difference) | R11, R12 (rtl check); the two-step proof on the same layout, also in CI |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | R11, R12 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; the five survivors argued equivalent in R10 | R11, R12 |
+| gate-level simulation | bench passes from random starts | 24 of 24 | R11, R12 |
+| scan | 16 chains within one flop, shift through each | 1,020 to 1,021 flops; every chain shifts | R11, R12 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, trunk report | built and checked by `make views` | R11, R12 |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS | R11, R12 |
 
 ## Closed and open
 
@@ -92,7 +94,9 @@ Open and known weak:
 - Setup is +0.134 ns at sign-off, on the FFE's sums behind a gate against ungated launches;
   the layout's own timing reads 0.12 ns more, and the flow's repair margins (0.30 to 0.35 ns)
   cover that difference.
-- The equivalence check runs in two steps, through the netlist written before the band split.
+- The equivalence check runs in two steps, through the netlist written before the band split;
+  between the two netlists it reads library clock gates as the enables of their flops, since
+  synthesis's twin gates (two on one enable) leave copies that it cannot pair otherwise.
 - Five mutant survivors (14, 26, 93, 94, 104) are argued equivalent in `runs/R10-mutants-and-depth.rst`
   with a lockstep comparison over the bench's stimulus, not proved.
 - The timing models carry no derates on their output arcs and clock tree delays, whatever the
@@ -107,7 +111,7 @@ Open and known weak:
 
 ## Release 1.0
 
-Release 1.0 is the block as signed off in run R11, with TAIL_BANKS = 3 (three tail banks of
+Release 1.0 is the block as signed off in runs R11 and R12, with TAIL_BANKS = 3 (three tail banks of
 128 taps, seven SRAMs). It contains the RTL, the specification, interface and integration
 documents, the reference model and its vectors, the testbench, the constraints of both modes,
 the flow from RTL to GDS, the sign-off configuration and limits, and the project's checks.
