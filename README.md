@@ -106,6 +106,9 @@ Open and known weak:
 - A plain two-state gate simulation from a random start fails where a reset is held from
   power-up (the inferred clock gates stay shut); the sign-off's gate simulation, which
   applies such a reset, passes. See the plan's known weaknesses.
+- CI took 49.5 minutes from a fresh clone of 183da54 (`.ci/run`, every step passed), over the
+  30 minutes it aims at; the view checks (about 6 minutes) and the early check (about 3) came
+  in with this release.
 - FIFO depths one or two past the upper bound still cancel the echo at the slicer in a trial
   outside the bench; the interface document says why.
 
