@@ -9,6 +9,7 @@ BUILD_DIR  ?= build
 include tools/tools.mk
 include tools/bench.mk
 include flow/flow.mk
+include flow/eco.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
