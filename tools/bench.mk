@@ -4,6 +4,9 @@
 #   make bench BENCH_RUNS=fifo   some runs only; a run may chain tests, as in tone,saturation,limits
 #   make bench-four-state        each run in four states (poppy sim), from X
 #   make bench-verilator         the plain Verilator build
+#
+# BENCH_RTL, BENCH_TB and BENCH_DIR point the bench at another copy (flow/eco.mk's bench-eco), and
+# BENCH_PLUSARGS is added to every run, as in BENCH_PLUSARGS=+cases=build/eco1/src/tests/cases.
 
 BENCH_RUNS ?= workload bursts dsp_reset cfg_reset resets registers freeze fifo tone,saturation,limits depth
 BENCH_DIR ?= build/bench
@@ -13,7 +16,8 @@ BENCH_THREADS ?= 4
 BENCH_TOP = tb_rxdsp
 
 BENCH_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_TB = tests/tb/cfg_master.sv tests/tb/tb_rxdsp.sv
+BENCH_TB ?= tests/tb/cfg_master.sv tests/tb/tb_rxdsp.sv
+BENCH_PLUSARGS ?=
 
 # Kit models, used where they are installed; the SRAM model needs FUNCTIONAL
 BENCH_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -48,7 +52,7 @@ $(BENCH_VERILATOR_BIN): $(BENCH_SOURCES)
 # and $(4) the run's own arguments.
 define bench_run
 start=$$(date +%s.%N); \
-$(1) +test=$(2) $(4) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$(3)_$(2).log 2>&1; \
+$(1) +test=$(2) $(4) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$(3)_$(2).log 2>&1; \
 code=$$?; \
 seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 last=$$(grep -v '^- ' $(BENCH_DIR)/$(3)_$(2).log | tail -n 1); \

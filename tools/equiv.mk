@@ -2,6 +2,7 @@
 #
 #   make equiv                   the synthesized netlist against the RTL
 #   make equiv EQUIV_NETLIST=F   another netlist of the same top, for example the placed one
+#   EQUIV_RTL=FILES              other RTL than the design's, such as the patched copy of an ECO
 #   EQUIV_REMOVE_PORTS=scan_out  outputs that the check leaves out: the scan outputs of a stitched netlist
 #   make equiv-netlists          two netlists of the layout against each other (below)
 #
@@ -14,6 +15,8 @@ EQUIV_LIBS     = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(KIT_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_WALL    ?= 1800
 EQUIV_REMOVE_PORTS ?=
+EQUIV_RTL     ?= $(RTL_FILES)
+EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
 
 .PHONY: equiv
 
@@ -21,12 +24,12 @@ equiv: $(EQUIV_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) --names slang $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox RM_IHPSG13_1P_64x64_c2_bm_bist \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	if [ -n "$(EQUIV_REMOVE_PORTS)" ]; then \
 	  python3 scripts/remove_ports.py $(DESIGN_TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(EQUIV_REMOVE_PORTS); \
 	else cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v; fi
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
