@@ -12,17 +12,24 @@ set mode    func
 file mkdir $work
 set flat_file $work/flat_$corner.tsv
 
-# A budgeted port's slack may be up to 10 ps looser than flat and up to 40 ps tighter. The model comes from the
-# same netlist, parasitics and libraries, and the wrapper sets the grade's derates as the top does, so all that
-# makes it looser is the interpolation in its slew and load tables and the driver's delay into the pin
-# capacitance instead of the routed net, a few ps. 10 ps is 0.16% of the dsp_clk period and 5% of its setup
-# uncertainty. The model's clock-to-output arcs carry no derates, so the wrapper's derates scale each arc whole:
-# its wires take the late cell derate (1.12, not 1.05), and at the fast corner its clock tree takes the data
-# derate (1.12, not 1.09), 3% of a late tree of about 1 ns. That makes the model tighter, not looser.
+# Tolerances, model minus flat
+# Of the arcs compared here, only a model's input setup and hold checks carry the derates it was written with. An
+# input therefore agrees with flat to within the interpolation in the model's slew and load tables and the driver's
+# delay into the lumped pin capacitance, at most 2 ps in the release 1.0 views (pcs_in hold, slow corner). We allow
+# 5 ps either way, so that a model written with another corner's derates fails. Its input hold checks move by the
+# difference in late clock derate over the clock tree's cells: the fast model with the slow set (1.12 for 1.09)
+# reads 20 to 22 ps tighter at the dsp_clk inputs and 5.8 to 6.5 ps at the cfg_clk inputs, and the slow model
+# with the fast set reads 45 to 49 ps looser. Its input setup checks and its outputs stay as they were.
+# An output may read up to 10 ps looser and 40 ps tighter. Its clock-to-output arc carries no derates, so the
+# wrapper's derates scale it whole: its wires take the late cell derate (1.12, not 1.05), and at the fast corner
+# its clock tree takes the data derate (1.12, not 1.09). That makes the outputs tighter, by up to 31 ps at the fast
+# corner (pcs_out setup), and only the interpolation makes them looser, under 2 ps. For the same reason the
+# outputs cannot show which derates a model was written with.
 # Ports that mission mode bounds instead of budgeting are reported, not judged: a model has no arc for a bound
 # without clock latency.
-set looser_tolerance 0.010
-set tighter_tolerance 0.040
+set input_tolerance          0.005
+set output_looser_tolerance  0.010
+set output_tighter_tolerance 0.040
 
 proc ns {text} {
     if {$text in {INF -INF {}}} { return $text }
@@ -200,6 +207,7 @@ foreach {group fields} $interface_groups {
 puts [format "%-22s %-8s %10s %10s %8s %10s %10s %8s  %s" port group "setup" "flat" diff "hold" "flat" diff result]
 set failures 0
 set worst {}
+set failed {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     set group [interface_group $name]
@@ -208,6 +216,13 @@ foreach port [get_ports *] {
     set model_slacks [port_slacks $port]
     set row [list $name $group]
     set bound [expr {[dict get [interface_field $group budget] $mode] eq "bound"}]
+    if {[interface_field $group direction] eq "in"} {
+        set looser $input_tolerance
+        set tighter $input_tolerance
+    } else {
+        set looser $output_looser_tolerance
+        set tighter $output_tighter_tolerance
+    }
     set verdict [expr {$bound ? "bound" : "ok"}]
     foreach side {setup hold} model_slack $model_slacks flat_slack [dict get $flat $name] {
         if {$model_slack eq "INF" || $flat_slack eq "INF"} {
@@ -216,8 +231,13 @@ foreach port [get_ports *] {
         } else {
             set diff [format %.4f [expr {$model_slack - $flat_slack}]]
             set key "$group $side"
-            if {![dict exists $worst $key] || abs($diff) > abs([lindex [dict get $worst $key] 0])} { dict set worst $key [list $diff $name] }
-            if {!$bound && ($diff > $looser_tolerance || -$diff > $tighter_tolerance)} { set verdict FAIL }
+            if {![dict exists $worst $key] || abs($diff) > abs([lindex [dict get $worst $key] 0])} {
+                dict set worst $key [list $diff $name $bound $looser $tighter]
+            }
+            if {!$bound && ($diff > $looser || -$diff > $tighter)} {
+                set verdict FAIL
+                dict set failed $key 1
+            }
         }
         lappend row $model_slack $flat_slack $diff
     }
@@ -234,9 +254,16 @@ puts "model $model"
 dict for {clock times} $reference { puts "reference arrival $clock early [lindex $times 0] late [lindex $times 1] ns" }
 puts "worst difference by group, model minus flat (a positive one means the model is looser):"
 foreach key [lsort [dict keys $worst]] {
-    lassign [dict get $worst $key] diff name
-    puts [format "  %-15s %+.4f ns  %s" $key $diff $name]
+    lassign [dict get $worst $key] diff name bound looser tighter
+    if {$bound} {
+        set judged "not judged"
+    } else {
+        set judged [expr {[dict exists $failed $key] ? "FAIL" : "ok"}]
+        append judged [format " (%+.3f to %+.3f)" -$tighter $looser]
+    }
+    puts [format "  %-15s %+.4f ns  %-20s %s" $key $diff $name $judged]
 }
-set limits "$looser_tolerance ns looser or $tighter_tolerance ns tighter"
-if {$failures} { fail "$corner: $failures ports differ from flat by more than $limits" }
-puts "PASS: $corner: no budgeted port more than $limits than flat"
+set limits "inputs $input_tolerance ns either way, outputs $output_looser_tolerance ns looser or\
+    $output_tighter_tolerance ns tighter"
+if {$failures} { fail "$corner: $failures ports differ from flat by more than the tolerance ($limits)" }
+puts "PASS: $corner: every budgeted port within the tolerance of flat ($limits)"
