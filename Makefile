@@ -47,33 +47,39 @@ SIGNOFF_LAYOUT = placement,macros,grid,routing,antenna,slack,clocks,electrical,s
 signoff-layout: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	$(SIGNOFF_RUN) --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout
 
-# Whole sign-off and the project's own checks
+# Whole sign-off and the project's own checks, for release 1.0 and for the ECO of release 1.1
 # Every step runs to the end before the verdict. The sign-off judges its own pending rows and says SIGNOFF
 # OPEN when all that failed is listed. An own check's failure passes only if signoff/pending has a row whose
 # key is the make target.
-SIGNOFF_OWN  = scan-shift xcheck check-floorplan check-derates check-clock-tree check-sram-clocks check-views
-SIGNOFF_FULL = $(SIGNOFF_RUN) --out $(BUILD_DIR)/signoff/full
-SIGNOFF_LOG  = $(BUILD_DIR)/signoff/full.log
+SIGNOFF_OWN     = scan-shift xcheck check-floorplan check-derates check-clock-tree check-sram-clocks check-views
+SIGNOFF_CONFIGS = $(TOP) $(TOP)_$(ECO_NAME)
+SIGNOFF_CHECKS  = $(SIGNOFF_OWN) $(ECO_OWN)
+SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/summary.txt
 
-signoff: all
+signoff: all eco-all
 	@mkdir -p $(BUILD_DIR)/signoff
-	@{ $(SIGNOFF_FULL) 2>&1; echo "signoff exit $$?"; } | tee $(SIGNOFF_LOG)
-	@failed=0; summary=$(BUILD_DIR)/signoff/summary.txt; \
-	code=$$(sed -n 's/^signoff exit //p' $(SIGNOFF_LOG) | tail -n 1); \
-	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 | cut -d ' ' -f 1,2); \
-	case "$$code $$verdict" in \
-	  "0 SIGNOFF PASS") result=pass ;; \
-	  "0 SIGNOFF OPEN") result="fail, listed in signoff/pending (SIGNOFF OPEN)" ;; \
-	  *) result="FAIL ($${verdict:-no verdict}, exit $$code)"; failed=1 ;; \
-	esac; \
-	printf '%-18s %s\n' "signoff run" "$$result" > $$summary; \
-	for check in $(SIGNOFF_OWN); do \
+	@rm -f $(SIGNOFF_SUMMARY)
+	@failed=0; summary=$(SIGNOFF_SUMMARY); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  log=$(BUILD_DIR)/signoff/full_$$config.log; \
+	  { signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full_$$config 2>&1; \
+	    echo "signoff exit $$?"; } | tee $$log; \
+	  code=$$(sed -n 's/^signoff exit //p' $$log | tail -n 1); \
+	  verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1 | cut -d ' ' -f 1,2); \
+	  case "$$code $$verdict" in \
+	    "0 SIGNOFF PASS") result=pass ;; \
+	    "0 SIGNOFF OPEN") result="fail, listed in signoff/pending (SIGNOFF OPEN)" ;; \
+	    *) result="FAIL ($${verdict:-no verdict}, exit $$code)"; failed=1 ;; \
+	  esac; \
+	  printf '%-24s %s\n' "signoff $$config" "$$result" >> $$summary; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    result=pass; grep -q "^$$check[[:space:]]" signoff/pending && result="pass (its row in signoff/pending can go)"; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending; then result="fail, listed in signoff/pending"; \
 	  else result=FAIL; failed=1; fi; \
-	  printf '%-18s %s\n' $$check "$$result" >> $$summary; \
+	  printf '%-24s %s\n' $$check "$$result" >> $$summary; \
 	done; \
 	echo; echo "Sign-off summary"; cat $$summary; \
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
@@ -152,6 +158,44 @@ $(VIEW_CHECK_DIR)/abstract.pass: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(PNR_DIR)/6_fin
 	$(VIEW_CHECK_ENV) $(VIEW_CHECK_OPENROAD) scripts/check_views_abstract.tcl > $(VIEW_CHECK_DIR)/abstract.log 2>&1; \
 	  status=$$?; log=$(VIEW_CHECK_DIR)/abstract.log; grep -E "^(FAIL|PASS)" $$log || tail -20 $$log; \
 	  test $$status -eq 0 && grep -q "^PASS" $$log && touch $@
+
+# The timing check on a model written with another corner's derates, which it must fail
+# The model comes from a scratch copy of the constraints, in its own folder next to the views. The target passes
+# only on the check's FAIL line for the ports; a check that stops for any other reason fails it.
+WRONG_DERATES_CORNER ?= fast_1p32V_m40C
+WRONG_DERATES        ?= slow
+WRONG_DERATES_DIR     = $(BUILD_DIR)/views_wrong_derates
+ifeq ($(WRONG_DERATES),none)
+WRONG_DERATES_EDIT = /^ *set_timing_derate /d
+else
+WRONG_DERATES_EDIT = /^if {\[string match fast\* \$$derate_corner\]} {/i set derate_corner $(WRONG_DERATES)
+endif
+WRONG_DERATES_SDC = $(WRONG_DERATES_DIR)/$(DESIGN_TOP)_func.sdc
+WRONG_DERATES_LOG = $(WRONG_DERATES_DIR)/timing_$(WRONG_DERATES_CORNER).log
+
+.PHONY: check-views-wrong-derates
+check-views-wrong-derates: $(VIEW_CHECK_DIR)/timing_$(WRONG_DERATES_CORNER).pass $(PNR_DIR)/6_final.odb
+	@test "$(abspath $(WRONG_DERATES_DIR))" != "$(abspath $(VIEWS_DIR))" || \
+	  { echo "check-views-wrong-derates: WRONG_DERATES_DIR is the views folder"; exit 1; }
+	rm -rf $(WRONG_DERATES_DIR); mkdir -p $(WRONG_DERATES_DIR)
+	sed '$(WRONG_DERATES_EDIT)' $(FUNC_SDC) > $(WRONG_DERATES_SDC)
+	@! cmp -s $(FUNC_SDC) $(WRONG_DERATES_SDC) || \
+	  { echo "check-views-wrong-derates: the derates of $(FUNC_SDC) were not found"; exit 1; }
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb VIEW_KIND=model VIEW_CORNER=$(WRONG_DERATES_CORNER) \
+	  VIEW_SDC=$(WRONG_DERATES_SDC) VIEWS_DIR=$(WRONG_DERATES_DIR) $(PNR) flow/views.tcl \
+	  > $(WRONG_DERATES_DIR)/model_$(WRONG_DERATES_CORNER).log 2>&1 || \
+	  { tail -20 $(WRONG_DERATES_DIR)/model_$(WRONG_DERATES_CORNER).log; exit 1; }
+	cp $(VIEW_CHECK_DIR)/flat_$(WRONG_DERATES_CORNER).tsv $(WRONG_DERATES_DIR)/
+	$(VIEW_CHECK_ENV) CHECK_DIR=$(WRONG_DERATES_DIR) VIEW_CORNER=$(WRONG_DERATES_CORNER) CHECK_STEP=model \
+	  CHECK_MODEL=$(WRONG_DERATES_DIR)/$(DESIGN_TOP)_$(WRONG_DERATES_CORNER).lib $(VIEW_CHECK_STA) \
+	  scripts/check_views_timing.tcl > $(WRONG_DERATES_LOG) 2>&1; status=$$?; \
+	  grep -E "^(FAIL|PASS)|^  [a-z_]+ +(setup|hold) " $(WRONG_DERATES_LOG) || tail -20 $(WRONG_DERATES_LOG); \
+	  if test $$status -ne 0 && grep -qE "^FAIL: $(WRONG_DERATES_CORNER): [0-9]+ ports differ" $(WRONG_DERATES_LOG); then \
+	    echo "check-views-wrong-derates: pass, the check fails on the $(WRONG_DERATES_CORNER) model written with derates $(WRONG_DERATES)"; \
+	  else \
+	    echo "check-views-wrong-derates: FAIL, the check does not fail on the $(WRONG_DERATES_CORNER) model written with derates $(WRONG_DERATES)"; \
+	    exit 1; \
+	  fi
 
 # Trunk report among the hand-off views
 # The view is written whatever the report finds, and check-clock-tree gives the verdict. A run that ends

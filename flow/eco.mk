@@ -7,7 +7,7 @@ ECO_NAME    = eco1
 ECO_DIR     = $(BUILD_DIR)/$(ECO_NAME)
 ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = eco/code_map_rtl.patch eco/code_map_bench.patch
-ECO_COPIED  = $(RTL_FILES) $(wildcard tests/tb/*.sv tests/scan/*.sv tests/xcheck/*.sv model/*.py)
+ECO_COPIED  = $(wildcard rtl/*.sv) $(wildcard tests/tb/*.sv tests/scan/*.sv tests/xcheck/*.sv model/*.py)
 
 .PHONY: eco-src
 
@@ -23,3 +23,182 @@ $(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(ECO_COPIED)
 	python3 $(ECO_SRC)/model/make_cases.py --tail-banks $(TAIL_BANKS) --seed 1 --output $(ECO_SRC)/tests/cases \
 	  > $(ECO_SRC)/cases.log 2>&1 || { tail -20 $(ECO_SRC)/cases.log; exit 1; }
 	touch $@
+
+# Synthesis of the patched RTL, with release 1.0's script and settings
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_PNR_DIR   = $(ECO_DIR)/pnr
+# Named from rtl/ itself, so that a command line that sets RTL_FILES cannot point the copy at itself
+ECO_RTL       = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
+ECO_LIBERTY   = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco-synth eco eco-gds
+
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+eco: $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v
+eco-gds: $(ECO_PNR_DIR)/6_final.gds $(ECO_PNR_DIR)/final.png
+
+$(ECO_RTL): $(ECO_SRC)/patched.stamp ;
+
+$(STAMP_DIR)/eco_synth.sum: $(ECO_RTL) $(FUNC_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl FORCE
+	$(call stamp,Kit views|Synthesis,$(SYNTH) TAIL_BANKS=$(TAIL_BANKS) $(ECO_RTL))
+
+$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/eco_synth.sum
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(FLOW_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_PARAMETERS="TAIL_BANKS=$(TAIL_BANKS)" \
+	  $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(ECO_SYNTH_DIR)/$(DESIGN_TOP).sdc
+	@cat $(ECO_SYNTH_DIR)/counts.txt
+
+$(ECO_SYNTH_DIR)/$(DESIGN_TOP).sdc: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+
+# The patch: changed register inputs and the cells that feed them
+$(ECO_DIR)/patch.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v flow/eco_cones.py
+	python3 flow/eco_cones.py --liberty $(ECO_LIBERTY) --old $(SYNTH_DIR)/$(DESIGN_TOP).v \
+	  --new $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v --prefix $(ECO_NAME) --tcl $@ --report $(ECO_DIR)/patch.rpt
+
+# The ECO stage on release 1.0's routed database
+$(STAMP_DIR)/eco.sum: $(PNR_DIR)/6_final.odb $(ECO_DIR)/patch.tcl flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS)|Routing,$(PNR))
+
+$(ECO_PNR_DIR)/6_final.odb: $(STAMP_DIR)/eco.sum
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/6_final.odb OUTPUT_DB=$@ ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  ECO_REPORTS=$(ECO_PNR_DIR)/reports FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc \
+	  $(PNR) flow/eco.tcl > $(ECO_PNR_DIR)/logs/eco.log 2>&1 || { rm -f $@; tail -40 $(ECO_PNR_DIR)/logs/eco.log; exit 1; }
+	@cat $(ECO_PNR_DIR)/reports/eco_timing.txt | head -3
+
+$(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v: $(ECO_PNR_DIR)/6_final.odb
+
+$(STAMP_DIR)/eco_gds.sum: $(ECO_PNR_DIR)/6_final.def flow/gds.py FORCE
+	$(call stamp,Kit views,$(GDS_WRITER))
+
+$(ECO_PNR_DIR)/6_final.gds: $(STAMP_DIR)/eco_gds.sum
+	$(FLOW_ENV) DEF=$(ECO_PNR_DIR)/6_final.def GDS=$@ $(GDS_WRITER) flow/gds.py > $(ECO_PNR_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_PNR_DIR)/logs/gds.log; exit 1; }
+
+$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/6_final.def flow/picture.tcl
+	$(FLOW_ENV) DEF=$(ECO_PNR_DIR)/6_final.def IMAGE=$@ $(VIEWER) flow/picture.tcl > $(ECO_PNR_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/logs/picture.log; exit 1; }
+
+# Equivalence of the ECO netlist with the patched RTL, in two steps as for release 1.0
+# The patch applied to the placed database of release 1.0 gives a stitched netlist of release 1.1, which is
+# proved equal to the patched RTL with scan_en held off. The routed ECO netlist is then compared with it
+# register by register, with its split clock gates read as enables.
+.PHONY: equiv-eco equiv-eco-stitched
+$(ECO_DIR)/2_stitched.v: $(PNR_DIR)/2_place.odb $(ECO_DIR)/patch.tcl flow/eco.tcl
+	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/2_place.odb OUTPUT_DB=$(ECO_DIR)/2_stitched.odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_NETLIST=$@ \
+	  ECO_REPORTS=$(ECO_DIR)/stitched_reports FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc \
+	  $(PNR) flow/eco.tcl > $(ECO_DIR)/stitched.log 2>&1 || { rm -f $@; tail -20 $(ECO_DIR)/stitched.log; exit 1; }
+
+equiv-eco-stitched: $(ECO_DIR)/2_stitched.v
+	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_DIR)/2_stitched.v EQUIV_DIR=$(ECO_DIR)/equiv_stitched \
+	  EQUIV_REMOVE_PORTS=scan_out
+
+equiv-eco: equiv-eco-stitched $(ECO_PNR_DIR)/6_final.v
+	$(MAKE) equiv-netlists EQUIV_GOLDEN=$(ECO_DIR)/2_stitched.v EQUIV_NETLIST=$(ECO_PNR_DIR)/6_final.v \
+	  EQUIV_DIR=$(ECO_DIR)/equiv_final
+
+# Views and project checks of the ECO layout
+# They run the release's own rules in a make of their own, whose build folder is the ECO's. The ECO's netlists and
+# layout are taken as they are (-o), so that make never rebuilds them there from release 1.0's RTL.
+ECO_BUILT = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_SYNTH_DIR)/$(DESIGN_TOP).sdc \
+            $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.gds,$(ECO_PNR_DIR)/$(file))
+ECO_MAKE  = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_BUILT))
+ECO_CHAINS = $(PNR_DIR)/reports/scan_chains.txt
+ECO_OWN    = scan-shift-eco xcheck-eco check-floorplan-eco check-derates-eco check-clock-tree-eco check-sram-clocks-eco \
+             check-views-eco
+
+.PHONY: views-eco $(ECO_OWN) eco-all
+
+eco-all: eco-gds views-eco
+
+views-eco: $(ECO_BUILT)
+	$(ECO_MAKE) views
+
+check-views-eco: $(ECO_BUILT)
+	$(ECO_MAKE) check-views
+
+check-clock-tree-eco: $(ECO_BUILT)
+	$(ECO_MAKE) check-clock-tree
+
+check-sram-clocks-eco: $(ECO_BUILT)
+	$(ECO_MAKE) check-sram-clocks
+
+check-derates-eco: $(ECO_BUILT)
+	$(ECO_MAKE) check-derates
+
+scan-shift-eco: $(ECO_BUILT) $(ECO_CHAINS)
+	$(ECO_MAKE) scan-shift CHAINS=$(ECO_CHAINS)
+
+xcheck-eco: $(ECO_BUILT)
+	$(ECO_MAKE) xcheck
+
+# The ECO adds no placement stage, so its floorplan check reads the final layout
+check-floorplan-eco: $(ECO_PNR_DIR)/6_final.def
+	DEF=$(ECO_PNR_DIR)/6_final.def TAIL_BANKS=$(TAIL_BANKS) KIT_DIR=$(KIT_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(ECO_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "FAIL|PASS|not judged" $(ECO_DIR)/check_floorplan.log; exit $$status
+
+# Release 1.1's bench and vectors on the patched RTL: 1.0's runs and code_map, every run passing.
+# ECO_BENCH_TARGET=bench-verilator builds it with plain Verilator, as the sign-off does.
+ECO_BENCH_RTL    = $(addprefix $(ECO_SRC)/,$(BENCH_RTL))
+ECO_TB           = $(ECO_SRC)/tests/tb/cfg_master.sv $(ECO_SRC)/tests/tb/tb_rxdsp.sv
+ECO_CASES        = $(ECO_SRC)/tests/cases
+ECO_BENCH_RUNS  ?= $(BENCH_RUNS) code_map
+ECO_BENCH_TARGET ?= bench
+
+.PHONY: bench-eco bench-eco-cross bench-eco-cross1 bench-eco-cross2
+
+bench-eco: eco-src
+	@$(MAKE) --no-print-directory $(ECO_BENCH_TARGET) BENCH_RTL="$(ECO_BENCH_RTL)" BENCH_TB="$(ECO_TB)" \
+	  BENCH_DIR=$(ECO_DIR)/bench BENCH_PLUSARGS=+cases=$(ECO_CASES) BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# Cross runs, each of which must fail: every listed run ends without BENCH PASS, prints BENCH FAIL, and
+# its log holds each of the expected messages (separated by |). The target passes only then, and prints
+# each run's first failing lines. Pointing a cross run at matching files (for example
+# ECO_CROSS1_RTL="$(ECO_BENCH_RTL)") must make the target fail.
+#   1: release 1.1's bench and vectors on release 1.0's RTL
+#   2: release 1.0's bench and vectors (tests/tb, tests/cases) on release 1.1's RTL
+ECO_CROSS_DIR     = $(ECO_DIR)/cross
+ECO_CROSS1_RTL   ?= $(BENCH_RTL)
+ECO_CROSS1_TB    ?= $(ECO_TB)
+ECO_CROSS1_ARGS  ?= +cases=$(ECO_CASES)
+ECO_CROSS1_RUNS  ?= $(ECO_BENCH_RUNS)
+ECO_CROSS1_EXPECT ?= ID reads 0x52440301|code 11 is never sent
+ECO_CROSS2_RTL   ?= $(ECO_BENCH_RTL)
+ECO_CROSS2_TB    ?= tests/tb/cfg_master.sv tests/tb/tb_rxdsp.sv
+ECO_CROSS2_ARGS  ?=
+ECO_CROSS2_RUNS  ?= $(BENCH_RUNS)
+ECO_CROSS2_EXPECT ?= ID reads 0x52440302|pcs_rx_decision 10, expected 11
+
+# $(1) is the cross run's number
+define eco_cross
+	@rm -rf $(ECO_CROSS_DIR)$(1); mkdir -p $(ECO_CROSS_DIR)$(1)
+	@echo "cross $(1): bench $(firstword $(ECO_CROSS$(1)_TB)) ..., RTL $(firstword $(ECO_CROSS$(1)_RTL)) ..., $(or $(ECO_CROSS$(1)_ARGS),default cases)"
+	@$(MAKE) --no-print-directory bench BENCH_RTL="$(ECO_CROSS$(1)_RTL)" BENCH_TB="$(ECO_CROSS$(1)_TB)" \
+	  BENCH_DIR=$(ECO_CROSS_DIR)$(1) BENCH_PLUSARGS="$(ECO_CROSS$(1)_ARGS)" BENCH_RUNS="$(ECO_CROSS$(1)_RUNS)" \
+	  && echo "cross $(1): every run passed" || true
+	@failed=0; \
+	for run in $(ECO_CROSS$(1)_RUNS); do \
+	  log=$$(ls $(ECO_CROSS_DIR)$(1)/*_$$run.log 2>/dev/null | head -n 1); \
+	  if [ -z "$$log" ] || [ ! -f "$$log" ]; then echo "cross $(1) $$run: UNEXPECTED, no log"; failed=1; continue; fi; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] || ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "cross $(1) $$run: UNEXPECTED, the run did not fail ($$last)"; failed=1; continue; fi; \
+	  missing=""; expect='$(ECO_CROSS$(1)_EXPECT)'; \
+	  IFS='|'; for text in $$expect; do grep -qF "$$text" $$log || missing="$$missing [$$text]"; done; unset IFS; \
+	  if [ -n "$$missing" ]; then echo "cross $(1) $$run: UNEXPECTED, fails without$$missing"; failed=1; \
+	  else echo "cross $(1) $$run: fails as expected"; fi; \
+	  grep -m 3 '^ERROR' $$log | sed 's/^/    /'; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "CROSS $(1) FAIL"; exit 1; fi; echo "CROSS $(1) PASS: every run failed as expected"
+endef
+
+bench-eco-cross1: eco-src
+	$(call eco_cross,1)
+
+bench-eco-cross2: eco-src
+	$(call eco_cross,2)
+
+bench-eco-cross: bench-eco-cross1 bench-eco-cross2
