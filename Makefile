@@ -235,8 +235,11 @@ ci-clock-tree:
 	  { grep -q '^check-clock-tree[[:space:]]' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
 
 # Continuous integration, the README's test command
-ci: check-model check-cases bench signoff-ci gds views check-floorplan signoff-early signoff-layout equiv-final scan-shift xcheck \
-    ci-clock-tree check-derates check-sram-clocks
+# What the requirements ask of CI: the model, the bench, coverage and mutants, the flow through routing with the
+# layout's checks, the early check, the floorplan check and the equivalence proofs of release 1.0 and of the
+# ECO of release 1.1. The GDS, the views, the scan shift and four-state simulations, the trunk report, the
+# derate and SRAM clock checks run in make signoff.
+ci: check-model check-cases bench signoff-ci final check-floorplan signoff-early signoff-layout equiv-final eco equiv-eco
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)

@@ -5,7 +5,9 @@ Grenadier-RXDSP design review
 The plan was reviewed against the requirements before design work started. Each case
 below is a failure that was worked through the plan step by step, with its fix, which the
 specification and the interface document now carry. DR-01 to DR-12 come from the review of
-the architecture, and DR-13 to DR-17 from a second review of the specification. The last
+the architecture, and DR-13 to DR-17 from a second review of the specification. DR-29 to DR-34 come from a review
+of the release 1.1 change, made from the requirements, the plan and the change alone before
+the layout work. The last
 column names the testbench run or run record that shows the fix. The testbench runs named
 there pass in the sign-off's bench check at three banks. Entries that need a layout run
 that does not exist yet are marked planned; those that a routed run now covers name it.
@@ -243,6 +245,43 @@ requirements and this specification alone added DR-26 to DR-28.
      - The final run gives the sign-off's skew, slew and hold at every corner in both modes;
        the enable slack stays the layout's figure.
      - run R11
+   * - DR-29. Release 1.1: the change does not say where the illegal check sits. Kept on
+       the pin side, code 10 (now -1) would still be zeroed and flagged; a map without the
+       check would let 11 pass as -1, or reach the FIFO as 0 with no status.
+     - high
+     - The map and the check both sit on the mid register, the check compares with 11, and
+       the status keeps release 1.0's qualification (plan, "Release 1.1").
+     - ``+test=code_map`` (every code after priming, 11 flagged, 10 not); ``+test=fifo``
+   * - DR-30. Release 1.1: the illegal status is not qualified for an illegal code with
+       the FIFO full, with pcs_tx_valid low, or during the SRAM clear after a reset.
+     - medium
+     - The interface document now says: set with pcs_tx_valid high once ready, also when the
+       FIFO drops the code; nothing with valid low or before ready, as in release 1.0.
+     - ``+test=code_map``; ``+test=fifo``; ``+test=dsp_reset``
+   * - DR-31. Release 1.1: a PCS and a block of different releases mistake every -1 for the
+       illegal code, and the receive side gives no sign of it.
+     - medium
+     - The interface document and the integration notes say that the PCS and the block
+       change together, and that software reads the ID's revision byte.
+     - not testable in the block; the top's test
+   * - DR-32. Release 1.1: the model's vectors and the testbench use the 1.0 code, so the
+       bench fails, or is regenerated wrongly, on the new RTL.
+     - medium
+     - The model and the bench take the new map by the patch in ``eco/``, the vectors are
+       written again by the patched model, and a check in every run fails on code 11 at
+       pcs_rx_decision or a nonzero decision without pcs_rx_valid.
+     - run R13 (patched bench on both RTL releases)
+   * - DR-33. Release 1.1: the ID's last byte is not named, so a driver that matches the
+       whole ID word fails on the new release.
+     - low
+     - The interface document names [7:0] the revision, with its value for each release.
+     - ``+test=code_map``; ``+test=registers``
+   * - DR-34. Release 1.1: a receive map placed on the slicer's decision register would
+       give the DFE and the updates -1 as 10.
+     - low
+     - The receive map sits on the PCS port's mid register only; the workload's decisions
+       and coefficients are compared with the model.
+     - ``+test=workload``
 
 The first review left some detail to the design, which the specification and the interface
 document now settle: operand widths, the register map, the AGC loop, the reset lengths and

@@ -171,12 +171,52 @@ clock tree too, so the model reads slightly tighter than the flat block.
 
 ``make views`` also runs ``make check-views``. It times every budgeted port of each model in
 a wrapper that sets the grade's derates, against the flat routed block with the same
-parasitics, and fails a port whose slack is more than 10 ps looser or 40 ps tighter than
-flat. It also compares the written constraints with the constraints themselves and the
-budgets above, and the abstract with the layout. Hold agrees within a few ps, and the
-outputs' setup reads tighter than flat, most at the fast corner. The resets and the scan
-ports, which mission mode bounds to one period instead of giving them a budget, have no such
-arc in a model and are not compared.
+parasitics. It also compares the written constraints with the constraints themselves and the
+budgets above, and the abstract with the layout. The resets and the scan ports, which mission
+mode bounds to one period instead of giving them a budget, have no such arc in a model and
+are not compared.
+
+Of the arcs that the check compares, only the input setup and hold checks carry the derates
+a model was written with. The inputs should therefore agree with flat to within the model's
+table interpolation, and they are held to a tighter tolerance than the outputs, whose arcs
+the wrapper derates as a whole and which read tighter than flat for the reason given above.
+
+======= ================ ================= ==============================================
+Ports   Model may be     Model may be      Release 1.0 views, worst of the three corners
+        looser by        tighter by
+======= ================ ================= ==============================================
+inputs  5 ps             5 ps              2.0 ps tighter (pcs_in hold, slow)
+outputs 10 ps            40 ps             31 ps tighter (pcs_out setup, fast),
+                                           1.9 ps looser (pcs_out hold, slow)
+======= ================ ================= ==============================================
+
+A model written with another corner's derates fails at its inputs. Its input hold checks
+move by the difference in the late clock derate over the cells of the clock tree, while its
+input setup checks and its outputs read the same as the right model's to 0.1 ps. A model
+written without derates fails on both sides of every input. The figures below are model
+minus flat on the release 1.0 database.
+
+========================= ========================= ========================= =================
+Model, derates            dsp_clk inputs, hold      cfg_clk inputs, hold      Inputs, setup
+========================= ========================= ========================= =================
+fast, the slow set        -20.1 to -21.6 ps         -5.8 to -6.5 ps           +0.3 to +0.7 ps
+slow, the fast set        +45.4 to +48.8 ps         +11.6 to +13.1 ps         +0.7 to +1.6 ps
+typ, the fast set         +28.3 to +30.8 ps         +7.0 to +8.1 ps           +0.7 to +1.1 ps
+fast, none                +76.7 to +84.3 ps         +17.6 to +23.4 ps         +15.3 to +84.4 ps
+slow, none                +221.3 to +247.7 ps       +56.5 to +68.6 ps         +36.4 to +199.4 ps
+typ, none                 +140.9 to +156.7 ps       +35.1 to +43.6 ps         +22.9 to +125.6 ps
+========================= ========================= ========================= =================
+
+``make check-views-wrong-derates`` repeats the first case. It writes the fast model into
+``build/views_wrong_derates`` from a copy of the constraints that takes the slow set, runs the
+timing check on it against the flat block, and passes only when the check fails on the
+model's ports. ``WRONG_DERATES_CORNER`` picks another corner and ``WRONG_DERATES`` another set
+(slow, fast or none), for example::
+
+    make check-views-wrong-derates WRONG_DERATES_CORNER=slow_1p08V_125C WRONG_DERATES=fast
+
+The target fails when the set asked for is the corner's own (typ takes the slow set), since
+the check then passes.
 
 The clock trunk report, ``rxdsp_clock_tree.rpt`` among the views, lists every clock net of
 both clocks, as trunk (from the port down to the last buffer above the registers, through
@@ -195,8 +235,12 @@ What was not checked
   the flat block; a top that balances its tree to them sees the block's latency without
   derates (use the table above).
 - The models leave out the exceptions with -through or -to and read tighter than flat by up
-  to 40 ps; a fast model written with the slow derates would read only tighter and pass the
-  view check.
+  to 40 ps at the outputs. The outputs cannot show which derates a model was written with.
+- A fast model written with the slow derates is told apart by its dsp_clk inputs (20 ps
+  against a 5 ps tolerance). Its cfg_clk inputs move by only 5.8 to 6.5 ps, so on their own
+  they would leave under 1 ps of margin.
+- Models written with other derate errors than the corner sets and none (for example only
+  the late net derate changed) were not tried.
 - The resets and scan ports are bounded in mission mode to one period, have no budget arc in
   a model, and are not compared.
 - Antenna data of the abstract, the netlist view and the SPEF contents are not compared with

@@ -162,16 +162,25 @@ Ports
      - 0
      - scan chain outputs
 
-Symbols and decisions use a two-bit two's complement code.
+Symbols and decisions use a two-bit code, which changed between releases. Release 1.0 uses
+two's complement at the ports. Release 1.1 uses sign and magnitude, the PCS's own code, and
+maps it to the internal two's complement in the PCS port's mid-die registers, so nothing
+else moves.
 
-======== ========================================================
-Code     Symbol
-======== ========================================================
-01       +1
-00       0
-11       -1
-10       illegal on pcs_tx_symbol, not sent on pcs_rx_decision
-======== ========================================================
+======== ================================= =================================
+Code     Release 1.0                       Release 1.1
+======== ================================= =================================
+01       +1                                +1
+00       0                                 0
+11       -1                                illegal on pcs_tx_symbol, never
+                                           sent on pcs_rx_decision
+10       illegal on pcs_tx_symbol, never   -1
+         sent on pcs_rx_decision
+======== ================================= =================================
+
+A PCS and a block of different releases do not work together. A 1.1 block takes every -1
+of a 1.0 PCS as the illegal code, and a 1.0 block takes every -1 of a 1.1 PCS the same way.
+Software tells the releases apart by the revision byte of the ID register.
 
 In functional mode scan_en and scan_mode are held at 0. The scan ports are connected to
 the 16 chains in layout, and in the RTL scan_in is unread and scan_out is tied to 0. In scan
@@ -222,8 +231,11 @@ once the block is ready (see "Resets"). Each accepted strobe pops one symbol, an
 canceller pairs them by order: x[n], the symbol used for sample n, is the n-th symbol taken
 since the block became ready.
 
-The illegal code 10 is taken as 0 and sets STATUS.illegal_symbol. It keeps its place in the
-order, so the pairing is not disturbed.
+The illegal code (10 in release 1.0, 11 in release 1.1) is taken as 0 and sets
+STATUS.illegal_symbol. It keeps its place in the order, so the pairing is not disturbed. The
+status is set for an illegal code with pcs_tx_valid high once the block is ready, also when
+the FIFO is full and drops it (which also sets fifo_overflow). An illegal code with
+pcs_tx_valid low, or before the block is ready, sets nothing.
 
 A valid symbol that finds the FIFO full is dropped and sets STATUS.fifo_overflow. An accepted
 strobe that finds the FIFO empty uses x = 0 and sets STATUS.fifo_underflow. After either
@@ -335,9 +347,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x5244_0301
-     - [31:16] 0x5244, [15:8] TAIL_BANKS, [7:0] 0x01 (the reset value is for the default of
-       3 banks)
+     - 0x5244_0302
+     - [31:16] 0x5244, [15:8] TAIL_BANKS, [7:0] revision, 0x01 for release 1.0 (0x5244_0301)
+       and 0x02 for release 1.1 (the reset value is for the default of 3 banks)
    * - 0x004
      - CONTROL
      - RW

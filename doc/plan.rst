@@ -51,7 +51,9 @@ TAIL_BANKS  Echo taps  SRAMs  Cells after synthesis (run R01)
 =========== ========== ====== ======================================
 
 A PAM3 symbol is coded in two bits as a two's complement number (01 is +1, 00 is 0, 11 is
--1). The same code is used for pcs_tx_symbol, pcs_rx_decision and the internal symbols.
+-1). Release 1.0 uses the same code for pcs_tx_symbol, pcs_rx_decision and the internal
+symbols. Release 1.1 codes the two ports in sign and magnitude (10 is -1) and keeps the
+internal code; see "Release 1.1".
 
 ========================= ============================ ==============================================
 Unit                      Module                       Contents
@@ -824,3 +826,88 @@ Detailed routing is clean.
 
 Five mutants of the sign-off's mutation check survive. Run R10 argues each one equivalent to
 the design; no formal proof backs that.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes two things at the request of the PHY top. The PCS codes PAM3 in sign and
+magnitude, so pcs_tx_symbol and pcs_rx_decision take that code (01 is +1, 00 is 0, 10 is -1,
+11 is illegal on the transmit side and never sent on the receive side), and the ID register's
+revision byte reads 0x02. The ports, pins, latency, throughput, resets and every other
+register stay as in release 1.0. The interface document gives the code map and the ID of
+both releases.
+
+Where the map sits
+------------------
+
+Inside the block symbols and decisions keep the two's complement code, so the map sits only
+on the PCS port's mid-die registers, which release 1.0 already has on both hops across the
+die. On the transmit side the register after the pin register takes the mapped code (10
+becomes 11, 11 becomes 0 and marks the symbol illegal); the pin register and everything west
+of the mid register are unchanged. On the receive side the mid register takes the slicer's
+decision with 11 turned into 10, and the pin register still drives the port directly. The
+slicer gives only 01, 00 and 11, and 00 maps to itself, so pcs_rx_decision stays 00 between
+pulses and after reset. The illegal status is qualified exactly as in release 1.0: it is
+set one cycle after the FIFO sees the symbol, only once the block is ready. No register is
+added, so latency and the scan chains are unchanged.
+
+The ECO
+-------
+
+Release 1.0 is frozen, and make still builds its routed database from its own RTL and
+scripts. Release 1.1 is a functional ECO on that database. The RTL change, and the
+testbench and model change, are patches in ``eco/`` that make applies to a copy
+(``make eco-src``). Synthesis of the patched copy, with release 1.0's script, gives the new
+netlist. ``flow/eco_cones.py`` simulates both synthesized netlists together on random values
+at the register, macro and port boundaries (with chunks of different densities of ones, so
+that wide address decodes are hit) and lists every register input whose function changed.
+For each one it copies the new netlist's fan-in cone down to nets that the old cone already
+has. The ECO stage (``flow/eco.tcl``) adds those cells to release 1.0's routed database,
+moves the register inputs onto them, removes the logic left without loads, puts each new cell
+into the nearest free sites beside the logic that it joins, routes only the nets whose pins
+changed, and fills the rows again. Nothing else moves. The routed netlist is then proved
+equal to the patched RTL (``make equiv-eco``), and the sign-off's own equivalence check
+compares it with the resynthesized netlist.
+
+The patch on release 1.0's netlist is small:
+
+================================ =====
+Patch figure                     Value
+================================ =====
+register inputs compared         51,804
+register inputs changed          6
+cells to add                     22
+synthesized cells left unloaded  15
+================================ =====
+
+The six inputs are symbol_mid[1:0], illegal_mid and decision_mid[0] in the PCS port and
+cfg_rdata[1:0] in the register unit. decision_mid[1] keeps its function, since the sign bit
+is the same in both codes. The read data cones are larger than the ID bits alone, because
+synthesis of the patched RTL groups the read multiplexer's terms differently, and the copy
+stops only at nets that the old cone has.
+
+The bounds of the ECO's sign-off follow from these figures. The stage adds exactly the
+patch's 22 cells and no repair cells, so cells_added is at most 22. It removes the 15
+unloaded synthesized cells and the repair buffers that layout put on their nets (hold
+buffers on the short transmit hops), so cells_removed is at most 25. No cell is resized or
+moved. The nets whose pins change are the 22 new nets, the existing nets that gain a load
+from a new cell (at most one for each of the patch's 58 inputs) and the nets that lose one
+when a cell goes, about 60 in all; detailed routing also rips up some neighbours to fit
+them, so nets_rerouted is bounded at 150. These bounds stand in the ECO's sign-off
+configuration under [[goal]], and the [frozen] table keeps ports, pins, pin order, outline,
+clock tree and placement, with each removed cell named under except.
+
+The layout has no spare cells, since every cell serves the function, so this is a change on
+the base layers: the new cells bring their own diffusion, poly, contacts and Metal1, and the
+rerouted nets change Metal1 to Metal5. A metal-only change would have needed spare gates
+placed in release 1.0 near the PCS port's mid registers (an XOR, a NOR with an inverted
+input and two ANDs for the transmit map, one NOR for the receive map) and near the register
+unit's read multiplexer (a handful of NAND and AOI gates for the revision bits), joined to
+the logic by metal alone.
+
+Timing repair is held to what the change touched. The stage times the design before and
+after, and the paths through the new cells have at least 4.6 ns of setup slack and 0.16 ns
+of hold slack in the layout's own timing (run R13), so no repair was needed. The stage would
+have to be extended with a repair of those paths alone if one missed.
+

@@ -116,8 +116,22 @@ eco-all: eco-gds views-eco
 views-eco: $(ECO_BUILT)
 	$(ECO_MAKE) views
 
-check-views-eco: $(ECO_BUILT)
+check-views-eco: $(ECO_BUILT) check-abstract-eco
 	$(ECO_MAKE) check-views
+
+# The ECO keeps the outline, pins and blockages, so its abstract must equal release 1.0's
+ECO_ABSTRACT     ?= $(ECO_DIR)/views/$(DESIGN_TOP).lef
+ECO_ABSTRACT_REF ?= $(VIEWS_DIR)/$(DESIGN_TOP).lef
+.PHONY: check-abstract-eco
+check-abstract-eco: $(ECO_BUILT)
+	$(ECO_MAKE) $(ECO_ABSTRACT)
+	$(MAKE) --no-print-directory $(ECO_ABSTRACT_REF)
+	@grep -v '^#' $(ECO_ABSTRACT_REF) > $(ECO_DIR)/abstract_1v0.lef
+	@grep -v '^#' $(ECO_ABSTRACT) > $(ECO_DIR)/abstract_1v1.lef
+	@if cmp -s $(ECO_DIR)/abstract_1v0.lef $(ECO_DIR)/abstract_1v1.lef; then \
+	  echo "PASS: $(ECO_ABSTRACT) equals $(ECO_ABSTRACT_REF)"; \
+	else diff $(ECO_DIR)/abstract_1v0.lef $(ECO_DIR)/abstract_1v1.lef | head -10; \
+	  echo "FAIL: $(ECO_ABSTRACT) differs from $(ECO_ABSTRACT_REF)"; exit 1; fi
 
 check-clock-tree-eco: $(ECO_BUILT)
 	$(ECO_MAKE) check-clock-tree

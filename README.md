@@ -13,6 +13,40 @@ specification.
 The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review
 table `doc/design_review.rst` and the notes for chip integration `doc/integration.rst`.
 
+## Releases
+
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | f40267d | R11 (whole sign-off, SIGNOFF PASS), R12 (release run from a clean clone) | first release |
+| 1.1 | this commit's successor that records run R13 | R13 (ECO and its whole sign-off) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
+
+## Release 1.1
+
+Release 1.1 is a functional ECO on release 1.0's routed database, which make still builds
+from 1.0's own RTL and scripts. The RTL change and the testbench and model change are patches
+in `eco/` that make applies to a copy (`make eco-src`). `flow/eco_cones.py` compares the
+synthesized netlists of both RTL versions and finds 6 changed register inputs and 22 cells to
+add; `flow/eco.tcl` adds them to the routed database beside the logic that they join,
+removes the 16 cells left without loads, and routes only the touched nets. Ports, pins, pin
+order, outline, clock tree and the placement of every other cell are unchanged, which the
+sign-off's frozen check confirms against release 1.0's routed DEF. The plan's section
+"Release 1.1" derives the ECO's bounds and gives what a metal-only change would have needed.
+
+The ECO's own sign-off configuration is `signoff/rxdsp_eco1.toml`, with the same locked
+limits, a [frozen] table and goals on the ECO's figures. Its status at each commit is in the
+table below and in `runs/R13-release-1.1-eco.rst`.
+
+| target (release 1.1) | specification | measured | run |
+|---|---|---|---|
+| frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but for the ECO | unchanged; 16 removed cells, each listed | R13 (frozen) |
+| cells added, removed, resized, moved | at most 22, 25, 0, 0 (plan, "Release 1.1") | 22, 16, 0, 0; 8 of the new cells take size 2 | R13 |
+| nets rerouted | at most 150 | 81 (65 new or changed, 16 removed), on Metal1 to Metal5 | R13 |
+| router violations, wiring | none | 0, 0 | R13 (ECO stage) |
+| changed paths | setup and hold met | at least 4.6 ns setup and 0.16 ns hold slack in the layout's timing | R13 (ECO stage) |
+| bench on the patched copy | every run passes | 12 of 12 (with `+test=code_map`), latency 11, 2.0 cycles per symbol | R13 (function run) |
+| coverage, mutants on the patched copy | 90%; 26 of 30, 14 of 20 | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 | R13 (function run) |
+| cross runs | 1.1 bench fails on 1.0 RTL and 1.0 bench on 1.1 RTL | both fail in every run, as expected | R13 (`make bench-eco-cross`) |
+
 ## Status
 
 **Release 1.0, SIGNOFF PASS.** Release 1.0 is the commit that adds `runs/R12-release-1.0.rst`.
@@ -100,9 +134,11 @@ Open and known weak:
 - Five mutant survivors (14, 26, 93, 94, 104) are argued equivalent in `runs/R10-mutants-and-depth.rst`
   with a lockstep comparison over the bench's stimulus, not proved.
 - The timing models carry no derates on their output arcs and clock tree delays, whatever the
-  constraints give; the top derates the block's instance (`doc/integration.rst`), and the
-  view check's tolerance lets a model read up to 40 ps tighter than flat, so a fast model
-  written with the slow derates would pass it.
+  constraints give, and the top derates the block's instance (`doc/integration.rst`). Only
+  the input checks show the derates a model was written with, so the view check holds the
+  inputs to 5 ps of flat. `make check-views-wrong-derates` shows it failing on a fast model
+  written with the slow derates. On the cfg_clk inputs alone that model would leave under
+  1 ps of margin.
 - A plain two-state gate simulation from a random start fails where a reset is held from
   power-up (the inferred clock gates stay shut); the sign-off's gate simulation, which
   applies such a reset, passes. See the plan's known weaknesses.
@@ -136,6 +172,7 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make bench             # the testbench, every run
     make gds               # the flow from RTL to GDS
     make views             # the hand-off views in build/views, and their checks
+    make check-views-wrong-derates # the timing view check on a fast model with the slow derates, which must fail
     make signoff           # everything from the checkout, the whole sign-off and the project's checks (about an hour)
     make signoff-early     # the sign-off's early check on the placed design
     make signoff-layout    # the sign-off's layout and timing checks on the routed design
