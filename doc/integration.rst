@@ -228,6 +228,36 @@ pin (the via landings), and narrowed ends of at most 4 um at pins; a leaf net pa
 Metal2 and Metal3. The last lines give the counts and ``CLOCK TREE PASS`` or the number of
 failing nets. In run R11 all 1,151 trunk and 3,864 leaf nets pass.
 
+Release 1.1
+===========
+
+Release 1.1 changes two things that the top sees, and nothing else. pcs_tx_symbol and
+pcs_rx_decision carry sign and magnitude (01 is +1, 00 is 0, 10 is -1; 11 is illegal on
+pcs_tx_symbol and never sent on pcs_rx_decision), so the PCS's transmit encoder and every
+reader of pcs_rx_decision must change in the same chip release. The ID register reads
+0x5244_0302, and software tells the releases apart by its last byte. Ports, pins, the
+abstract, the clock tree, the budgets and the power grid are those of release 1.0; the
+abstract of 1.1 equals 1.0's (``make check-abstract-eco``).
+
+The ECO adds cells only behind the east ports' mid-die registers, so the east ports' figures
+in the timing models hardly move. The table gives the slack of each east port against its
+2.9 ns budget in the flat block with the views' parasitics, setup and hold, for both
+releases (views of run R13).
+
+==================== ====================== ====================== ====================== ======================
+Port                 slow 1.0 (setup/hold)  slow 1.1               fast 1.0               fast 1.1
+==================== ====================== ====================== ====================== ======================
+pcs_tx_symbol[0]     1.763 / 0.672          1.764 / 0.672          2.680 / 0.274          2.681 / 0.274
+pcs_tx_symbol[1]     1.556 / 0.855          1.556 / 0.855          2.603 / 0.340          2.603 / 0.340
+pcs_tx_valid         1.893 / 0.555          1.891 / 0.557          2.730 / 0.229          2.729 / 0.230
+pcs_rx_decision[0]   1.774 / 1.216          1.771 / 1.218          2.691 / 0.462          2.689 / 0.463
+pcs_rx_decision[1]   1.979 / 1.026          1.980 / 1.025          2.775 / 0.382          2.775 / 0.382
+pcs_rx_valid         2.190 / 0.854          2.190 / 0.854          2.847 / 0.322          2.847 / 0.322
+==================== ====================== ====================== ====================== ======================
+
+``make views-eco`` writes release 1.1's views into ``build/eco1/views`` beside release 1.0's
+and runs the same view checks on them.
+
 What was not checked
 ====================
 

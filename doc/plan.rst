@@ -780,10 +780,16 @@ Run                                  What it shows
                                      the newest echo in the slicer errors
 ``+test=bursts``, random start       as above, from a random start state (seed 7)
 ``+test=dsp_reset``, random start    as above, from a random start state (seed 19)
+``+test=fifo,code_map`` (1.1)        release 1.1's bench only, in place of ``+test=fifo``:
+                                     the fifo run, then every code both ways, the
+                                     illegal code 11 (taken as 0, status set, order and
+                                     pairing kept), 10 taken as -1 with no status, and
+                                     the ID at each of its addresses
 ==================================== ====================================================
 
 Every run checks the cfg protocol, that no output is unknown after reset, and that valid
-pulses come only for accepted strobes. All twelve runs pass in the sign-off's bench check.
+pulses come only for accepted strobes. In release 1.1's bench every run also fails on code 11
+at pcs_rx_decision and on a nonzero decision while pcs_rx_valid is low. All twelve runs pass in the sign-off's bench check.
 
 =================================== ==========================================
 Result                              Value
