@@ -118,6 +118,18 @@ passes (R11).
 
 Open and known weak:
 
+- Release 1.1: no release run from a fresh clone yet. `make signoff` now builds and signs
+  off both releases and runs the project's checks on both layouts; in this session it ran
+  once in the project's folder, where release 1.0 gave SIGNOFF PASS again (30 passed, lock
+  included) and every project check passed on both layouts, but that ECO layout was the
+  first one, which failed the electrical check (run R13). The fresh-clone release run with
+  the locked limits beside the clone, and CI's time from a fresh clone of the final commit,
+  were not run.
+- Release 1.1's four-state check drives release 1.0's codes (01, 11, 00), so it never sends
+  10; it judges only that no output is unknown after reset.
+- No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
+  that logic each fail `+test=code_map` (run R13).
+
 - Global routing ends with one gcell edge one track over the capacity held back for the
   detailed router (two during the routed repair's updates), with free tracks, in the FFE's
   adder logic in the west column at (345.6, 446.4) to (374.4, 475.2) um. Detailed routing is
@@ -173,7 +185,12 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make gds               # the flow from RTL to GDS
     make views             # the hand-off views in build/views, and their checks
     make check-views-wrong-derates # the timing view check on a fast model with the slow derates, which must fail
-    make signoff           # everything from the checkout, the whole sign-off and the project's checks (about an hour)
+    make signoff           # both releases from the checkout, their whole sign-offs and the project's checks (about two hours)
+    make eco               # release 1.1: the patched copy, its synthesis and the ECO stage on release 1.0's routed database
+    make views-eco         # release 1.1's views in build/eco1/views, and their checks
+    make bench-eco         # release 1.1's bench on the patched copy
+    make bench-eco-cross   # each release's bench on the other release's RTL, which must fail
+    make equiv-eco         # release 1.1's routed netlist against the patched RTL, in two steps
     make signoff-early     # the sign-off's early check on the placed design
     make signoff-layout    # the sign-off's layout and timing checks on the routed design
     make equiv-final       # the routed netlist against the RTL
