@@ -98,3 +98,48 @@ The abstract comparison was seen to fail on a copy of the abstract with one pin 
 by 0.4 um. The four-state check drives release 1.0's codes (01, 11, 00), which in release 1.1
 send the illegal code where 1.0 sent -1; it judges only that no output is unknown, so it
 still serves, but it never sends 10.
+
+Whole sign-off of release 1.1
+-----------------------------
+
+``signoff run signoff/rxdsp_eco1.toml -j 8 --record`` on the final ECO layout (commit b19e030's
+flow, 6_final.def identical to a rerun of the stage), 14:37 to 15:48::
+
+    PASS  frozen       7 of 7 items passed (placement: frozen.except allows 16 changes)
+    PASS  goals        9 of 9 items passed
+    PASS  equiv        6 of 6 items passed      (routed netlist against the resynthesized patched RTL)
+    PASS  rtl          7 of 7 items passed      (routed netlist against the patched RTL)
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed    setup +0.134 ns, hold +0.058 ns
+    PASS  power        43.233 mW on the workload
+    PASS  lock, design, size, structure, placement, antenna, lvs, grid, crossings, drc, bench,
+          routing, macros, coverage, parasitics, corners, ir, exceptions, constrained, clocks,
+          sdc, gatesim, mutants
+    figures: cells_added=22 cells_removed=16 cells_resized=0 cells_moved=0 nets_rerouted=81
+    SIGNOFF PASS rxdsp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+record wrote the run's 19 figures to ``runs/signoff.csv`` under rxdsp_eco1. Setup, hold and
+power equal release 1.0's to the digits shown (run R11): the worst paths are elsewhere.
+
+The same day, ``make signoff`` ran once in the project's folder on release 1.0 and on the
+first ECO layout: release 1.0 gave ``SIGNOFF PASS rxdsp: 30 passed`` (lock included), and the
+first ECO layout failed electrical (the slew above), power and ir (the workload key, since
+corrected to ``test=workload,cases=cases``) and record (no row yet). Every project check
+passed on both layouts then, and the ECO's checks passed again on the final layout.
+
+Equivalence
+-----------
+
+The project's own proof of the routed ECO netlist against the patched RTL did not finish.
+Its first step (the patched RTL against release 1.0's stitched netlist with the patch
+applied) ran out of its 30-minute budget with 120 to 130 points undecided on the readback
+path's large cones, both with release 1.0's synthesis hints and with those of the patched
+copy. In one step against the routed netlist it ended the same way. It stands in
+``signoff/pending`` as ``equiv-eco``. The sign-off's equiv and rtl checks, which pass, compare
+the routed netlist with the resynthesized patched RTL and with the patched RTL.
+
+Not run
+-------
+
+A release run of release 1.1 (``make signoff`` from a fresh clone with the locked limits
+beside it) and a fresh-clone CI run of the final commit were not made in this session.

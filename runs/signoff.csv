@@ -18,3 +18,22 @@ rxdsp,setup_slack_ns,0.134419
 rxdsp,synth_cells,111181
 rxdsp,timed_endpoints,99427
 rxdsp,wire_length_um,5.60377e+06
+rxdsp_eco1,bench_cycles_per_symbol,2
+rxdsp_eco1,bench_latency_cycles,11
+rxdsp_eco1,bench_max_latency_cycles,11
+rxdsp_eco1,bench_min_latency_cycles,11
+rxdsp_eco1,cell_area_um2,2.17202e+06
+rxdsp_eco1,core_area_um2,4.02178e+06
+rxdsp_eco1,die_area_um2,4.11172e+06
+rxdsp_eco1,excepted_endpoints,2514
+rxdsp_eco1,exceptions,22
+rxdsp_eco1,hold_slack_ns,0.057773
+rxdsp_eco1,latency_spread_cycles,0
+rxdsp_eco1,max_delays_ns,6.4
+rxdsp_eco1,multicycles,3
+rxdsp_eco1,period_ns,6.4
+rxdsp_eco1,power_mw,43.2328
+rxdsp_eco1,setup_slack_ns,0.13442
+rxdsp_eco1,synth_cells,110544
+rxdsp_eco1,timed_endpoints,99427
+rxdsp_eco1,wire_length_um,5.60534e+06

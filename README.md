@@ -18,7 +18,7 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | f40267d | R11 (whole sign-off, SIGNOFF PASS), R12 (release run from a clean clone) | first release |
-| 1.1 | this commit's successor that records run R13 | R13 (ECO and its whole sign-off) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
+| 1.1 | the commit that adds R13's sign-off result to `runs/R13-release-1.1-eco.rst` (layout of b19e030's flow) | R13 (ECO and its whole sign-off, SIGNOFF PASS) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
 
 ## Release 1.1
 
@@ -33,8 +33,12 @@ sign-off's frozen check confirms against release 1.0's routed DEF. The plan's se
 "Release 1.1" derives the ECO's bounds and gives what a metal-only change would have needed.
 
 The ECO's own sign-off configuration is `signoff/rxdsp_eco1.toml`, with the same locked
-limits, a [frozen] table and goals on the ECO's figures. Its status at each commit is in the
-table below and in `runs/R13-release-1.1-eco.rst`.
+limits, a [frozen] table and goals on the ECO's figures. **Release 1.1, SIGNOFF PASS**: its
+whole run R13 (both modes, every corner) gave `SIGNOFF PASS rxdsp_eco1: 30 passed`, and the
+project's checks passed on its layout (scan shift, four-state outputs, floorplan, derates,
+trunk report, SRAM clocks, view checks, abstract equal to 1.0's). Still open for 1.1: the
+project's own equivalence proof (undecided, listed in `signoff/pending`; the sign-off's
+equiv and rtl checks pass) and a release run from a fresh clone.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -43,9 +47,13 @@ table below and in `runs/R13-release-1.1-eco.rst`.
 | nets rerouted | at most 150 | 81 (65 new or changed, 16 removed), on Metal1 to Metal5 | R13 |
 | router violations, wiring | none | 0, 0 | R13 (ECO stage) |
 | changed paths | setup and hold met | at least 4.6 ns setup and 0.16 ns hold slack in the layout's timing | R13 (ECO stage) |
-| bench on the patched copy | every run passes | 12 of 12 (with `+test=code_map`), latency 11, 2.0 cycles per symbol | R13 (function run) |
-| coverage, mutants on the patched copy | 90%; 26 of 30, 14 of 20 | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 | R13 (function run) |
+| bench on the patched copy | every run passes | 12 of 12 (with `+test=code_map`), latency 11, 2.0 cycles per symbol | R13 |
+| coverage, mutants on the patched copy | 90%; 26 of 30, 14 of 20 | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 (function run) | R13 |
 | cross runs | 1.1 bench fails on 1.0 RTL and 1.0 bench on 1.1 RTL | both fail in every run, as expected | R13 (`make bench-eco-cross`) |
+| setup, hold (slow, fast; both modes) | >= 0 | +0.134 ns, +0.058 ns | R13 (whole sign-off) |
+| electrical, clocks, DRC, LVS, antennas, IR | pass | pass; 43.23 mW on the workload | R13 |
+| equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl pass; the project's two-step proof undecided (open) | R13 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS rxdsp_eco1: 30 passed | R13 |
 
 ## Status
 
@@ -118,13 +126,16 @@ passes (R11).
 
 Open and known weak:
 
-- Release 1.1: no release run from a fresh clone yet. `make signoff` now builds and signs
-  off both releases and runs the project's checks on both layouts; in this session it ran
-  once in the project's folder, where release 1.0 gave SIGNOFF PASS again (30 passed, lock
-  included) and every project check passed on both layouts, but that ECO layout was the
-  first one, which failed the electrical check (run R13). The fresh-clone release run with
-  the locked limits beside the clone, and CI's time from a fresh clone of the final commit,
-  were not run.
+- Release 1.1: no release run from a fresh clone yet. `make signoff` builds and signs off
+  both releases and runs the project's checks on both layouts; it ran once in the project's
+  folder, where release 1.0 gave SIGNOFF PASS again (30 passed, lock included) and every
+  project check passed on both layouts, on the first ECO layout, which then failed the
+  electrical check (run R13). The fresh-clone release run with the locked limits beside the
+  clone, and CI's time from a fresh clone of the final commit, were not run. CI now leaves
+  the views, the simulations and the other layout checks to `make signoff`.
+- Release 1.1's own equivalence proof (`make equiv-eco`) ends undecided in its first step,
+  with either synthesis's hints; it is listed in `signoff/pending`, and the sign-off's equiv
+  and rtl checks stand in.
 - Release 1.1's four-state check drives release 1.0's codes (01, 11, 00), so it never sends
   10; it judges only that no output is unknown after reset.
 - No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
