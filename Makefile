@@ -235,8 +235,9 @@ ci-clock-tree:
 	  { grep -q '^check-clock-tree[[:space:]]' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
 
 .PHONY: ci-equiv-eco
+# While the proof is a listed miss, CI gives it 10 minutes, not the full half hour that it is known to exhaust
 ci-equiv-eco:
-	@$(MAKE) --no-print-directory equiv-eco || \
+	@$(MAKE) --no-print-directory equiv-eco ECO_EQUIV_WALL=600 || \
 	  { grep -q '^equiv-eco[[:space:]]' signoff/pending && echo "ci: equiv-eco fails, listed in signoff/pending"; }
 
 # Continuous integration, the README's test command

@@ -91,9 +91,10 @@ $(ECO_DIR)/2_stitched.v: $(PNR_DIR)/2_place.odb $(ECO_DIR)/patch.tcl flow/eco.tc
 	  ECO_REPORTS=$(ECO_DIR)/stitched_reports FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc \
 	  $(PNR) flow/eco.tcl > $(ECO_DIR)/stitched.log 2>&1 || { rm -f $@; tail -20 $(ECO_DIR)/stitched.log; exit 1; }
 
+ECO_EQUIV_WALL ?= 1800
 equiv-eco-stitched: $(ECO_DIR)/2_stitched.v
 	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_DIR)/2_stitched.v EQUIV_DIR=$(ECO_DIR)/equiv_stitched \
-	  EQUIV_REMOVE_PORTS=scan_out
+	  EQUIV_REMOVE_PORTS=scan_out EQUIV_WALL=$(ECO_EQUIV_WALL)
 
 equiv-eco: equiv-eco-stitched $(ECO_PNR_DIR)/6_final.v
 	$(MAKE) equiv-netlists EQUIV_GOLDEN=$(ECO_DIR)/2_stitched.v EQUIV_NETLIST=$(ECO_PNR_DIR)/6_final.v \
