@@ -81,3 +81,36 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
 	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -2 equiv.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
+
+# A layout netlist against the synthesized netlist of the same RTL, registers free
+#
+#   make equiv-from-synth EQUIV_GOLDEN=SYNTH.v EQUIV_NETLIST=B.v EQUIV_DIR=D EQUIV_REMOVE_PORTS=scan_out
+#
+# For a netlist that a patch made from another synthesis, so that the patched RTL's synthesis hints do not fit it.
+# The golden is proved equal to the RTL beforehand (make equiv). The ports removed are taken off both netlists.
+# The file verdict in EQUIV_DIR holds one word: equivalent, different or undecided.
+.PHONY: equiv-from-synth
+
+equiv-from-synth: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	if [ -n "$(EQUIV_REMOVE_PORTS)" ]; then \
+	  python3 scripts/remove_ports.py $(DESIGN_TOP) $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v $(EQUIV_REMOVE_PORTS) && \
+	  python3 scripts/remove_ports.py $(DESIGN_TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(EQUIV_REMOVE_PORTS); \
+	else cp $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v && cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v; fi
+	{ echo "input_paths:"; \
+	  echo "  - 'in/golden.v'"; \
+	  echo "  - 'in/net.v'"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "clock: ['dsp_clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  case $$status in 0) echo equivalent;; 1) echo different;; *) echo undecided;; esac > verdict; \
+	  grep -v 'search is at work' equiv.log | tail -3 | cut -c1-400; \
+	  [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
