@@ -234,18 +234,25 @@ ci-clock-tree:
 	@$(MAKE) --no-print-directory check-clock-tree || \
 	  { grep -q '^check-clock-tree[[:space:]]' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
 
-.PHONY: ci-equiv-eco
-# While the proof is a listed miss, CI gives it 10 minutes, not the full half hour that it is known to exhaust
-ci-equiv-eco:
-	@$(MAKE) --no-print-directory equiv-eco ECO_EQUIV_WALL=600 || \
-	  { grep -q '^equiv-eco[[:space:]]' signoff/pending && echo "ci: equiv-eco fails, listed in signoff/pending"; }
-
 # Continuous integration, the README's test command
 # What the requirements ask of CI: the model, the bench, coverage and mutants, the flow through routing with the
 # layout's checks, the early check, the floorplan check and the equivalence proofs of release 1.0 and of the
 # ECO of release 1.1. The GDS, the views, the scan shift and four-state simulations, the trunk report, the
 # derate and SRAM clock checks run in make signoff.
-ci: check-model check-cases bench signoff-ci final check-floorplan signoff-early signoff-layout equiv-final eco ci-equiv-eco
+# The simulations and the layout share no files, so they run side by side, each in its own order. The
+# simulations' log is printed when both have ended.
+CI_SIM    = check-model check-cases bench signoff-ci
+CI_LAYOUT = final check-floorplan signoff-early signoff-layout equiv-final eco equiv-eco
+CI_SIM_LOG = $(BUILD_DIR)/ci_simulations.log
+
+ci:
+	@mkdir -p $(BUILD_DIR)
+	@$(MAKE) --no-print-directory -j1 $(CI_SIM) > $(CI_SIM_LOG) 2>&1 & simulations=$$!; \
+	  $(MAKE) --no-print-directory -j1 $(CI_LAYOUT); layout=$$?; \
+	  wait $$simulations; simulations_status=$$?; \
+	  echo "ci: simulations ($(CI_SIM))"; cat $(CI_SIM_LOG); \
+	  echo "ci: simulations exit $$simulations_status, layout exit $$layout"; \
+	  test $$simulations_status -eq 0 -a $$layout -eq 0
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)

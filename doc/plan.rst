@@ -876,6 +876,15 @@ changed, and fills the rows again. Nothing else moves. The routed netlist is the
 equal to the patched RTL (``make equiv-eco``), and the sign-off's own equivalence check
 compares it with the resynthesized netlist.
 
+The proof takes three steps. The patched RTL is proved equal to its own synthesized netlist
+with that synthesis's hints, as release 1.0's RTL is. The stitched netlist of release 1.1
+(release 1.0's placed database with the patch applied) is then proved equal to that
+synthesized netlist with scan_en held off, and the routed ECO netlist equal to the stitched
+one register by register. The synthesis hints do not fit the ECO's netlist, whose cells come
+from release 1.0's synthesis, so a direct proof against the RTL left the readback path's
+cones undecided after half an hour. The middle step, given release 1.0's synthesized netlist
+instead, finds exactly the six changed register inputs (``make equiv-eco-cross``).
+
 The patch on release 1.0's netlist is small:
 
 ================================ =====

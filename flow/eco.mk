@@ -81,24 +81,39 @@ $(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/6_final.def flow/picture.tcl
 	$(FLOW_ENV) DEF=$(ECO_PNR_DIR)/6_final.def IMAGE=$@ $(VIEWER) flow/picture.tcl > $(ECO_PNR_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(ECO_PNR_DIR)/logs/picture.log; exit 1; }
 
-# Equivalence of the ECO netlist with the patched RTL, in two steps as for release 1.0
-# The patch applied to the placed database of release 1.0 gives a stitched netlist of release 1.1, which is
-# proved equal to the patched RTL with scan_en held off. The routed ECO netlist is then compared with it
-# register by register, with its split clock gates read as enables.
-.PHONY: equiv-eco equiv-eco-stitched
+# Equivalence of the ECO netlist with the patched RTL, in three steps
+# The patched RTL's own synthesis is proved equal to it with that synthesis's hints. The patch applied to the placed
+# database of release 1.0 gives a stitched netlist of release 1.1, which is proved equal to that synthesized netlist
+# with scan_en held off; the hints do not fit it, since its cells come from release 1.0's synthesis. The routed ECO
+# netlist is then compared with the stitched one register by register, with its split clock gates read as enables.
+# Proved directly against the patched RTL, the stitched netlist left the readback path's cones undecided after
+# half an hour, with either synthesis's hints.
+.PHONY: equiv-eco equiv-eco-synth equiv-eco-stitched equiv-eco-cross
 $(ECO_DIR)/2_stitched.v: $(PNR_DIR)/2_place.odb $(ECO_DIR)/patch.tcl flow/eco.tcl
 	$(FLOW_ENV) INPUT_DB=$(PNR_DIR)/2_place.odb OUTPUT_DB=$(ECO_DIR)/2_stitched.odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_NETLIST=$@ \
 	  ECO_REPORTS=$(ECO_DIR)/stitched_reports FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc \
 	  $(PNR) flow/eco.tcl > $(ECO_DIR)/stitched.log 2>&1 || { rm -f $@; tail -20 $(ECO_DIR)/stitched.log; exit 1; }
 
-ECO_EQUIV_WALL ?= 1800
-equiv-eco-stitched: $(ECO_DIR)/2_stitched.v
-	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_DIR)/2_stitched.v EQUIV_DIR=$(ECO_DIR)/equiv_stitched \
-	  EQUIV_REMOVE_PORTS=scan_out EQUIV_WALL=$(ECO_EQUIV_WALL)
+equiv-eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v \
+	  EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(ECO_DIR)/equiv_synth
+
+equiv-eco-stitched: equiv-eco-synth $(ECO_DIR)/2_stitched.v
+	$(MAKE) equiv-from-synth EQUIV_GOLDEN=$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v EQUIV_NETLIST=$(ECO_DIR)/2_stitched.v \
+	  EQUIV_DIR=$(ECO_DIR)/equiv_stitched EQUIV_REMOVE_PORTS=scan_out
 
 equiv-eco: equiv-eco-stitched $(ECO_PNR_DIR)/6_final.v
 	$(MAKE) equiv-netlists EQUIV_GOLDEN=$(ECO_DIR)/2_stitched.v EQUIV_NETLIST=$(ECO_PNR_DIR)/6_final.v \
 	  EQUIV_DIR=$(ECO_DIR)/equiv_final
+
+# The stitched step against release 1.0's synthesized netlist, which must find a difference at the changed
+# register inputs. An undecided end or a pass fails this target.
+equiv-eco-cross: $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_DIR)/2_stitched.v
+	@$(MAKE) --no-print-directory equiv-from-synth EQUIV_GOLDEN=$(SYNTH_DIR)/$(DESIGN_TOP).v \
+	  EQUIV_NETLIST=$(ECO_DIR)/2_stitched.v EQUIV_DIR=$(ECO_DIR)/equiv_cross EQUIV_REMOVE_PORTS=scan_out; \
+	  if [ "$$(cat $(ECO_DIR)/equiv_cross/verdict 2>/dev/null)" = different ]; then \
+	    echo "equiv-eco-cross: pass, release 1.0's synthesized netlist differs from the ECO netlist"; \
+	  else echo "equiv-eco-cross: FAIL, the step did not end with a difference"; exit 1; fi
 
 # Views and project checks of the ECO layout
 # They run the release's own rules in a make of their own, whose build folder is the ECO's. The ECO's netlists and

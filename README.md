@@ -36,9 +36,9 @@ The ECO's own sign-off configuration is `signoff/rxdsp_eco1.toml`, with the same
 limits, a [frozen] table and goals on the ECO's figures. **Release 1.1, SIGNOFF PASS**: its
 whole run R13 (both modes, every corner) gave `SIGNOFF PASS rxdsp_eco1: 30 passed`, and the
 project's checks passed on its layout (scan shift, four-state outputs, floorplan, derates,
-trunk report, SRAM clocks, view checks, abstract equal to 1.0's). Still open for 1.1: the
-project's own equivalence proof (undecided, listed in `signoff/pending`; the sign-off's
-equiv and rtl checks pass) and a release run from a fresh clone.
+trunk report, SRAM clocks, view checks, abstract equal to 1.0's). The project's own proof of
+the routed ECO netlist against the patched RTL passes in three steps (`make equiv-eco`, in
+CI). Still open for 1.1: a release run from a fresh clone.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ equiv and rtl checks pass) and a release run from a fresh clone.
 | cross runs | 1.1 bench fails on 1.0 RTL and 1.0 bench on 1.1 RTL | both fail in every run, as expected | R13 (`make bench-eco-cross`) |
 | setup, hold (slow, fast; both modes) | >= 0 | +0.134 ns, +0.058 ns | R13 (whole sign-off) |
 | electrical, clocks, DRC, LVS, antennas, IR | pass | pass; 43.23 mW on the workload | R13 |
-| equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl pass; the project's two-step proof undecided (open) | R13 |
+| equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl pass; the project's proof passes in three steps (patched RTL to its synthesized netlist, to the ECO's stitched netlist, to the routed netlist) in 1.5 minutes, and its middle step fails against release 1.0's netlist (`make equiv-eco-cross`) | R13 (sign-off); R14 (the project's proof) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS rxdsp_eco1: 30 passed | R13 |
 
 ## Status
@@ -133,9 +133,6 @@ Open and known weak:
   electrical check (run R13). The fresh-clone release run with the locked limits beside the
   clone, and CI's time from a fresh clone of the final commit, were not run. CI now leaves
   the views, the simulations and the other layout checks to `make signoff`.
-- Release 1.1's own equivalence proof (`make equiv-eco`) ends undecided in its first step,
-  with either synthesis's hints; it is listed in `signoff/pending`, and the sign-off's equiv
-  and rtl checks stand in.
 - Release 1.1's four-state check drives release 1.0's codes (01, 11, 00), so it never sends
   10; it judges only that no output is unknown after reset.
 - No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
@@ -201,7 +198,8 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make views-eco         # release 1.1's views in build/eco1/views, and their checks
     make bench-eco         # release 1.1's bench on the patched copy
     make bench-eco-cross   # each release's bench on the other release's RTL, which must fail
-    make equiv-eco         # release 1.1's routed netlist against the patched RTL, in two steps
+    make equiv-eco         # release 1.1's routed netlist against the patched RTL, in three steps
+    make equiv-eco-cross   # its middle step against release 1.0's netlist, which must find a difference
     make signoff-early     # the sign-off's early check on the placed design
     make signoff-layout    # the sign-off's layout and timing checks on the routed design
     make equiv-final       # the routed netlist against the RTL
