@@ -1,4 +1,4 @@
-Release 1.1 bench and vectors: sign-and-magnitude PCS port codes (01 +1, 00 0, 10 -1, 11 illegal), ID 0x5244_0302, run code_map
+Release 1.1 bench, vectors and four-state check: sign-and-magnitude PCS port codes (01 +1, 00 0, 10 -1, 11 illegal), ID 0x5244_0302, run code_map
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -85,8 +85,18 @@
@@ -382,3 +382,20 @@ Release 1.1 bench and vectors: sign-and-magnitude PCS port codes (01 +1, 00 0, 1
      if (errors + u_cfg.errors == 0) begin
        $display("run %s: %0d decisions, %0d register accesses", test_name, decisions, u_cfg.acknowledged);
        $display("BENCH PASS");
+--- a/tests/xcheck/tb_xcheck.sv
++++ b/tests/xcheck/tb_xcheck.sv
+@@ -190,10 +190,12 @@
+       afe_adc_strobe = 1'b1;
+       afe_adc_data = {{2{lfsr[7]}}, lfsr[7:0]};
+       pcs_tx_valid = 1'b1;
++      // Every code of release 1.1's map, the illegal 11 included
+       case (lfsr[9:8])
+         2'd0: pcs_tx_symbol = 2'b01;
+-        2'd1: pcs_tx_symbol = 2'b11;
+-        default: pcs_tx_symbol = 2'b00;
++        2'd1: pcs_tx_symbol = 2'b10;
++        2'd2: pcs_tx_symbol = 2'b00;
++        default: pcs_tx_symbol = 2'b11;
+       endcase
+       @(negedge dsp_clk);
+       afe_adc_strobe = 1'b0;

@@ -161,8 +161,9 @@ check-derates-eco: $(ECO_BUILT)
 scan-shift-eco: $(ECO_BUILT) $(ECO_CHAINS)
 	$(ECO_MAKE) scan-shift CHAINS=$(ECO_CHAINS)
 
-xcheck-eco: $(ECO_BUILT)
-	$(ECO_MAKE) xcheck
+# The patched four-state bench drives every code of the new map, the illegal 11 included
+xcheck-eco: $(ECO_BUILT) $(ECO_SRC)/patched.stamp
+	$(ECO_MAKE) xcheck XCHECK_TB=$(ECO_SRC)/tests/xcheck/tb_xcheck.sv
 
 # The ECO adds no placement stage, so its floorplan check reads the final layout
 check-floorplan-eco: $(ECO_PNR_DIR)/6_final.def

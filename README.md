@@ -133,8 +133,6 @@ Open and known weak:
   electrical check (run R13). The fresh-clone release run with the locked limits beside the
   clone, and CI's time from a fresh clone of the final commit, were not run. CI now leaves
   the views, the simulations and the other layout checks to `make signoff`.
-- Release 1.1's four-state check drives release 1.0's codes (01, 11, 00), so it never sends
-  10; it judges only that no output is unknown after reset.
 - No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
   that logic each fail `+test=code_map` (run R13).
 
