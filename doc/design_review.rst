@@ -117,7 +117,7 @@ that does not exist yet are marked planned; those that a routed run now covers n
        are counted in the bank area.
      - run R11: routed hold at the SRAM data inputs +0.284 ns (slow); the block's worst hold
        is +0.058 ns (fast). Each SRAM clock has its own buffer and arrives 112 to 291 ps
-       before the dsp_clk registers' median (``make check-sram-clocks``, in CI).
+       before the dsp_clk registers' median (``make check-sram-clocks``, in ``make signoff``).
    * - DR-12. Metal4 is obstructed over the whole macro and Metal5 runs east-west, so a
        clock spine along the center line over the macro walls can neither branch nor hold a
        buffer, and the history band is boxed in.
@@ -193,7 +193,7 @@ requirements and this specification alone added DR-26 to DR-28.
      - Trunk levels of buffers whose pins stand apart, two empty sites beside each clock
        cell, and a routed stage that moves an offending cell to a clear column and routes its
        nets again.
-     - ``make check-clock-tree`` in CI; run R11, 0 of 1,151 trunk nets fail
+     - ``make check-clock-tree`` in ``make signoff``; run R11, 0 of 1,151 trunk nets fail
    * - DR-20. scan_en was held by case analysis in both modes, so its tree was never timed.
      - medium
      - In shift mode only scan_mode (and the reset pins) is held; scan_en is timed as a test
@@ -206,9 +206,9 @@ requirements and this specification alone added DR-26 to DR-28.
    * - DR-22. The SRAM clocks were early only by chance.
      - medium
      - Each SRAM clock pin gets its own buffer at a tree level well before the registers'
-       median, and ``make check-sram-clocks`` (in CI) fails a clock after the median or more
+       median, and ``make check-sram-clocks`` (in ``make signoff``) fails a clock after the median or more
        than 0.5 ns before it.
-     - CI log; run R11
+     - runs R11 and R14 (``make signoff``)
    * - DR-23. Seven mutants survived without a better test, and the FIFO depth's upper bound
        had no directed run.
      - medium

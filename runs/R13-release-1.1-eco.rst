@@ -143,3 +143,5 @@ Not run
 
 A release run of release 1.1 (``make signoff`` from a fresh clone with the locked limits
 beside it) and a fresh-clone CI run of the final commit were not made in this session.
+
+Both were made afterwards, on commit ee9de01, and are recorded in run R14.

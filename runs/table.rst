@@ -26,4 +26,5 @@ R09G  44d6e3b     3      sign-off   -0.005   -0.013    +0.045    -          -   
 R10   f171b14     3      mutants    -        -         -         -          -     -                           R10-mutants-and-depth
 R11   0d87c97     3      sign-off   +0.134   0.000     +0.058    1 edge     0     2,525,366 (62.8%)           R11-whole-signoff
 R13   b19e030     3      sign-off   +0.134   0.000     +0.058    1 edge     0     ECO: +22 -16 cells (62.8%)   R13-release-1.1-eco
+R14   ee9de01     3      sign-off   +0.134   0.000     +0.058    1 edge     0     ECO: +22 -16 cells (62.8%)   R14-release-1.1
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

@@ -18,7 +18,7 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | f40267d | R11 (whole sign-off, SIGNOFF PASS), R12 (release run from a clean clone) | first release |
-| 1.1 | the commit that adds R13's sign-off result to `runs/R13-release-1.1-eco.rst` (layout of b19e030's flow) | R13 (ECO and its whole sign-off, SIGNOFF PASS) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
+| 1.1 | ee9de01 | R13 (ECO and its whole sign-off, SIGNOFF PASS), R14 (release run from a fresh clone with the locked limits beside it, SIGNOFF PASS for 1.0 and 1.1) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
 
 ## Release 1.1
 
@@ -38,7 +38,11 @@ whole run R13 (both modes, every corner) gave `SIGNOFF PASS rxdsp_eco1: 30 passe
 project's checks passed on its layout (scan shift, four-state outputs, floorplan, derates,
 trunk report, SRAM clocks, view checks, abstract equal to 1.0's). The project's own proof of
 the routed ECO netlist against the patched RTL passes in three steps (`make equiv-eco`, in
-CI). Still open for 1.1: a release run from a fresh clone.
+CI). The release run R14, `make signoff` from a fresh clone of ee9de01 with the locked limits
+beside the clone, built both releases (layouts byte for byte those of R11 and R13) and gave
+`SIGNOFF PASS rxdsp: 30 passed` and `SIGNOFF PASS rxdsp_eco1: 31 passed` (lock compared in
+both), with every project check passing on both layouts, in 2 h 14 min. Release 1.1 is
+declared on commit ee9de01; the commits after it change documents alone.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -53,7 +57,7 @@ CI). Still open for 1.1: a release run from a fresh clone.
 | setup, hold (slow, fast; both modes) | >= 0 | +0.134 ns, +0.058 ns | R13 (whole sign-off) |
 | electrical, clocks, DRC, LVS, antennas, IR | pass | pass; 43.23 mW on the workload | R13 |
 | equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl pass; the project's proof passes in three steps (patched RTL to its synthesized netlist, to the ECO's stitched netlist, to the routed netlist) in 1.5 minutes, and its middle step fails against release 1.0's netlist (`make equiv-eco-cross`) | R13 (sign-off); R14 (the project's proof) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS rxdsp_eco1: 30 passed | R13 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS rxdsp_eco1: 30 passed (R13); 31 passed with lock compared, from a fresh clone (R14) | R13, R14 |
 
 ## Status
 
@@ -98,7 +102,7 @@ no flat-timing script across partitions is needed.
 | outline | 1.5:1, long east-west | 2483.46 x 1655.64 um | R05 |
 | transition, load, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | electrical check passes in both modes, scan_en's tree included | R11, R12 |
 | clock skew at port registers, clock slew | sign-off limits | 0.046 ns (dsp_clk, slow), 126 ps | R11, R12 |
-| SRAM clocks | on time or slightly early, never late | 112 to 291 ps before the dsp_clk registers' median (1.935 ns, slow corner); `make check-sram-clocks` in CI | R11, R12 |
+| SRAM clocks | on time or slightly early, never late | 112 to 291 ps before the dsp_clk registers' median (1.935 ns, slow corner); `make check-sram-clocks` in `make signoff` | R11, R12 |
 | clock gates | near their registers, split only by band | 294 gates (267 from synthesis, 27 band copies) | R11, R12 |
 | clock trunk on Metal4/Metal5, double width; leaves on Metal2/Metal3 | trunk report clean | clean: 1,151 trunk and 3,864 leaf nets | R11, R12 |
 | global routing | no overflow | no edge over its tracks; 1 gcell edge one track over the capacity held back for detailed routing | R11, R12 |
@@ -122,17 +126,11 @@ the flow from RTL to GDS (scan stitching, band-split clock gates, clock trees, r
 repair, the trunk pin stage, fill, GDS), the hand-off views and their checks, the project's own
 checks (derates, floorplan, scan shift, four-state outputs, clock trunks, SRAM clocks, views),
 the early check and coverage in CI, and a whole sign-off run with the project's checks that
-passes (R11).
+passes (R11). Release 1.1 (the ECO, its sign-off configuration, its three-step equivalence
+proof in CI, its views and checks) is closed by runs R13 and R14.
 
 Open and known weak:
 
-- Release 1.1: no release run from a fresh clone yet. `make signoff` builds and signs off
-  both releases and runs the project's checks on both layouts; it ran once in the project's
-  folder, where release 1.0 gave SIGNOFF PASS again (30 passed, lock included) and every
-  project check passed on both layouts, on the first ECO layout, which then failed the
-  electrical check (run R13). The fresh-clone release run with the locked limits beside the
-  clone, and CI's time from a fresh clone of the final commit, were not run. CI now leaves
-  the views, the simulations and the other layout checks to `make signoff`.
 - No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
   that logic each fail `+test=code_map` (run R13).
 
@@ -160,9 +158,10 @@ Open and known weak:
 - A plain two-state gate simulation from a random start fails where a reset is held from
   power-up (the inferred clock gates stay shut); the sign-off's gate simulation, which
   applies such a reset, passes. See the plan's known weaknesses.
-- CI took 49.5 minutes from a fresh clone of 183da54 (`.ci/run`, every step passed), over the
-  30 minutes it aims at; the view checks (about 6 minutes) and the early check (about 3) came
-  in with this release.
+- CI took 20 min 56 s from a fresh clone of ee9de01 (`.ci/run` with an empty HOME, every
+  step passed, run R14), within the 30 minutes it aims at. It runs the simulations beside the
+  layout; the sign-off's mutant check (about 21 minutes) sets its time, so a slower machine
+  or a larger draw would take it past 30 minutes.
 - FIFO depths one or two past the upper bound still cancel the echo at the slicer in a trial
   outside the bench; the interface document says why.
 
