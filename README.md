@@ -133,6 +133,9 @@ Open and known weak:
 
 - No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
   that logic each fail `+test=code_map` (run R13).
+- `make signoff` does not pass the sign-off's `--release` option, so its release bars were
+  not applied in the release runs R12 and R14. The Makefile still holds `ci-clock-tree`,
+  which CI no longer calls.
 
 - Global routing ends with one gcell edge one track over the capacity held back for the
   detailed router (two during the routed repair's updates), with free tracks, in the FFE's
