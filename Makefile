@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/bench.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/rxdsp4.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -47,22 +48,24 @@ SIGNOFF_LAYOUT = placement,macros,grid,routing,antenna,slack,clocks,electrical,s
 signoff-layout: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	$(SIGNOFF_RUN) --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout
 
-# Whole sign-off and the project's own checks, for release 1.0 and for the ECO of release 1.1
-# Every step runs to the end before the verdict. The sign-off judges its own pending rows and says SIGNOFF
-# OPEN when all that failed is listed. An own check's failure passes only if signoff/pending has a row whose
-# key is the make target.
+# Whole sign-off and the project's own checks, for release 1.0, the ECO of release 1.1 and the derivative rxdsp4
+# Every step runs to the end before the verdict. Under the release bars an item on the sign-off's pending list
+# fails too; with SIGNOFF_FLAGS= it says SIGNOFF OPEN instead. An own check's failure passes only if
+# signoff/pending has a row whose key is the make target.
 SIGNOFF_OWN     = scan-shift xcheck check-floorplan check-derates check-clock-tree check-sram-clocks check-views
-SIGNOFF_CONFIGS = $(TOP) $(TOP)_$(ECO_NAME)
-SIGNOFF_CHECKS  = $(SIGNOFF_OWN) $(ECO_OWN)
+SIGNOFF_CONFIGS = $(TOP) $(TOP)_$(ECO_NAME) $(D4_NAME)
+SIGNOFF_CHECKS  = $(SIGNOFF_OWN) $(ECO_OWN) $(D4_OWN)
 SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/summary.txt
+# Release bars: nothing may be open. Figures are recorded in runs of their own (--record), never here.
+SIGNOFF_FLAGS  ?= --release
 
-signoff: all eco-all
+signoff: all eco-all rxdsp4
 	@mkdir -p $(BUILD_DIR)/signoff
 	@rm -f $(SIGNOFF_SUMMARY)
 	@failed=0; summary=$(SIGNOFF_SUMMARY); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  log=$(BUILD_DIR)/signoff/full_$$config.log; \
-	  { signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full_$$config 2>&1; \
+	  { signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full_$$config 2>&1; \
 	    echo "signoff exit $$?"; } | tee $$log; \
 	  code=$$(sed -n 's/^signoff exit //p' $$log | tail -n 1); \
 	  verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1 | cut -d ' ' -f 1,2); \
@@ -225,34 +228,28 @@ equiv-final: equiv-stitched $(PNR_DIR)/6_final.v
 	$(MAKE) equiv-netlists EQUIV_GOLDEN=$(PNR_DIR)/2_stitched.v EQUIV_NETLIST=$(PNR_DIR)/6_final.v \
 	  EQUIV_DIR=$(BUILD_DIR)/equiv_final
 
-# Own checks with a listed miss
-# A check whose failure has a row in signoff/pending (key TARGET) still runs in CI and prints its
-# result, but that failure alone does not stop CI. Any other failure does. A key that does not start
-# with the design's name is the project's own: the sign-off reads only rows that name one of its checks.
-.PHONY: ci-clock-tree
-ci-clock-tree:
-	@$(MAKE) --no-print-directory check-clock-tree || \
-	  { grep -q '^check-clock-tree[[:space:]]' signoff/pending && echo "ci: check-clock-tree fails, listed in signoff/pending"; }
-
 # Continuous integration, the README's test command
-# What the requirements ask of CI: the model, the bench, coverage and mutants, the flow through routing with the
-# layout's checks, the early check, the floorplan check and the equivalence proofs of release 1.0 and of the
-# ECO of release 1.1. The GDS, the views, the scan shift and four-state simulations, the trunk report, the
-# derate and SRAM clock checks run in make signoff.
-# The simulations and the layout share no files, so they run side by side, each in its own order. The
-# simulations' log is printed when both have ended.
-CI_SIM    = check-model check-cases bench signoff-ci
-CI_LAYOUT = final check-floorplan signoff-early signoff-layout equiv-final eco equiv-eco
-CI_SIM_LOG = $(BUILD_DIR)/ci_simulations.log
+# What the requirements ask of CI, for release 1.0 with the ECO of release 1.1 and for the derivative rxdsp4: the
+# model, the bench, coverage and mutants, the flow through routing with the layout's checks, the early check,
+# the floorplan check and the equivalence proofs. The GDS, the views, the scan shift and four-state simulations,
+# the trunk report, the derate and SRAM clock checks run in make signoff.
+# The lanes share no files once both patched copies exist, so they run side by side, each in its own order.
+# Each lane's log is printed when every lane has ended.
+CI_SIM       = check-model check-cases bench signoff-ci
+CI_SIM_D4    = bench-rxdsp4-cross signoff-ci-rxdsp4
+CI_LAYOUT    = final check-floorplan signoff-early signoff-layout equiv-final eco equiv-eco
+CI_LAYOUT_D4 = rxdsp4-final check-floorplan-rxdsp4 signoff-early-rxdsp4 signoff-layout-rxdsp4 equiv-final-rxdsp4
+CI_LANES     = SIM SIM_D4 LAYOUT LAYOUT_D4
 
 ci:
 	@mkdir -p $(BUILD_DIR)
-	@$(MAKE) --no-print-directory -j1 $(CI_SIM) > $(CI_SIM_LOG) 2>&1 & simulations=$$!; \
-	  $(MAKE) --no-print-directory -j1 $(CI_LAYOUT); layout=$$?; \
-	  wait $$simulations; simulations_status=$$?; \
-	  echo "ci: simulations ($(CI_SIM))"; cat $(CI_SIM_LOG); \
-	  echo "ci: simulations exit $$simulations_status, layout exit $$layout"; \
-	  test $$simulations_status -eq 0 -a $$layout -eq 0
+	@$(MAKE) --no-print-directory eco-src rxdsp4-src
+	@failed=0; \
+	  $(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory -j1 $(CI_$(lane)) > $(BUILD_DIR)/ci_$(lane).log 2>&1 & \
+	    pid_$(lane)=$$!;) \
+	  $(foreach lane,$(CI_LANES),wait $$pid_$(lane); status=$$?; echo "ci: lane $(lane) ($(CI_$(lane)))"; \
+	    cat $(BUILD_DIR)/ci_$(lane).log; echo "ci: lane $(lane) exit $$status"; [ $$status -eq 0 ] || failed=1;) \
+	  test $$failed -eq 0
 	@echo "ci: every step passed"
 
 # Small layout picture for the README and the run records (committed)

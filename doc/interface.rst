@@ -180,7 +180,19 @@ Code     Release 1.0                       Release 1.1
 
 A PCS and a block of different releases do not work together. A 1.1 block takes every -1
 of a 1.0 PCS as the illegal code, and a 1.0 block takes every -1 of a 1.1 PCS the same way.
-Software tells the releases apart by the revision byte of the ID register.
+Release 2.0, the derivative at four tail banks, has release 1.1's ports and code map.
+
+Software tells the releases apart by the bank byte and the revision byte of the ID register
+together. The revision byte alone does not do it, because release 2.0 keeps release 1.1's
+revision and differs only in its bank count.
+
+======= ============== ============ ============ ==================================
+Release ID             Tail banks   Echo span    Port code
+======= ============== ============ ============ ==================================
+1.0     0x5244_0301    3            taps 0-415   two's complement
+1.1     0x5244_0302    3            taps 0-415   sign and magnitude
+2.0     0x5244_0402    4            taps 0-543   sign and magnitude
+======= ============== ============ ============ ==================================
 
 In functional mode scan_en and scan_mode are held at 0. The scan ports are connected to
 the 16 chains in layout, and in the RTL scan_in is unread and scan_out is tied to 0. In scan
@@ -349,7 +361,8 @@ Register map
      - RO
      - 0x5244_0302
      - [31:16] 0x5244, [15:8] TAIL_BANKS, [7:0] revision, 0x01 for release 1.0 (0x5244_0301)
-       and 0x02 for release 1.1 (the reset value is for the default of 3 banks)
+       and 0x02 for releases 1.1 and 2.0 (the reset value is release 1.1's; release 2.0 reads
+       0x5244_0402)
    * - 0x004
      - CONTROL
      - RW

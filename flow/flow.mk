@@ -12,6 +12,9 @@ SDC_HELPER_DIR ?= /opt/signoff
 KIT_DIR        ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 BUILD_DIR ?= build
+# A derivative's settings file, read over flow/settings.tcl by every script that reads the settings; empty for rxdsp
+DESIGN_SETTINGS ?=
+export DESIGN_SETTINGS
 GDS_WRITER ?= klayout -zz -r
 SYNTH_DIR  = $(BUILD_DIR)/synth
 PNR_DIR    = $(BUILD_DIR)/pnr
@@ -35,7 +38,8 @@ gds: $(PNR_DIR)/6_final.gds $(PNR_DIR)/final.png
 # Content stamps
 # A stage reruns when the sum of its inputs changes. The stamp is rewritten only then, so make can go by its date.
 # Each stage sums only its own sections of the settings.
-SETTINGS_HEADINGS = Kit views|Layout|Synthesis|Floorplan|Scan|Power grid|Placement|Clock tree|Routing
+# The heading Derivative is no stage's: a derivative's settings file enters its stamps whole (LAYOUT_COMMON).
+SETTINGS_HEADINGS = Kit views|Layout|Synthesis|Floorplan|Scan|Power grid|Placement|Clock tree|Routing|Derivative
 LAYOUT_SETTINGS   = Kit views|Layout
 
 define stamp
@@ -68,7 +72,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/synth.sum
 $(SYNTH_DIR)/$(DESIGN_TOP).sdc: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Floorplan, scan swap and power grid
-LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_HOOKS) $(SYNTH_DIR)/$(DESIGN_TOP).sdc
+LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_HOOKS) $(SYNTH_DIR)/$(DESIGN_TOP).sdc $(DESIGN_SETTINGS)
 
 $(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Floorplan|Scan,$(PNR))
@@ -199,3 +203,12 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(STAMP_DIR)/views.sum
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Worst path of each bank-to-bank, broadcast, readback and PCS group
+BANK_PATHS_DB ?= $(PNR_DIR)/2_place.odb
+.PHONY: report-bank-paths
+report-bank-paths: $(BANK_PATHS_DB)
+	$(FLOW_ENV) INPUT_DB=$(BANK_PATHS_DB) FUNC_SDC=$(SYNTH_DIR)/$(DESIGN_TOP).sdc \
+	  REPORT=$(PNR_DIR)/reports/bank_paths_$(basename $(notdir $(BANK_PATHS_DB))).txt \
+	  $(PNR) scripts/report_bank_paths.tcl > $(PNR_DIR)/logs/bank_paths.log 2>&1 || { tail -20 $(PNR_DIR)/logs/bank_paths.log; exit 1; }
+	@cat $(PNR_DIR)/reports/bank_paths_$(basename $(notdir $(BANK_PATHS_DB))).txt

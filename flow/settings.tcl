@@ -118,3 +118,10 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 # as 0.026 (run R07). The repair aims so much higher.
 set routed_setup_margin  0.35
 set routed_hold_margin   0.08
+
+# Derivative
+# A derivative's own settings file (DESIGN_SETTINGS, flow/rxdsp4.tcl for the four-bank block) is read last and
+# overrides the values above. Release 1.0 has none. Each stage's content stamp reads the derivative's file whole.
+if {[info exists ::env(DESIGN_SETTINGS)] && $::env(DESIGN_SETTINGS) ne ""} {
+    source $::env(DESIGN_SETTINGS)
+}

@@ -1,0 +1,186 @@
+# Derivative rxdsp4: the block at four tail banks (544 echo taps, nine SRAMs), release 2.0
+#
+# The derivative carries release 1.1's function. Its sources are a copy: release 1.0's RTL, testbench and model,
+# release 1.1's patches (eco/), then the derivative's own patches (derivative/), the first of which sets the
+# default of TAIL_BANKS to 4. The copy's model writes its vectors at four banks. Its design description, bench,
+# synthesis and equivalence reference read that copy, and its flow runs in its own build folder with its own
+# settings (flow/rxdsp4.tcl) over the block's. Nothing under rtl/, tests/, model/ or eco/ changes.
+#
+#   make rxdsp4                 GDS and hand-off views of the derivative, with the view checks
+#   make rxdsp4-place           through placement (trial and floorplan work)
+#   make rxdsp4-final           through the routed netlist and DEF
+#   make bench-rxdsp4           every bench run on the copy at four banks
+#   make bench-rxdsp4-cross     the four-bank bench on release 1.1's three-bank RTL, which must fail
+#   make bench-rxdsp4-idle-bank the four-bank bench on a variant whose bank 3 is idle, which must fail
+
+D4_NAME     = rxdsp4
+D4_BANKS    = 4
+D4_DIR      = $(BUILD_DIR)/$(D4_NAME)
+D4_SRC      = $(D4_DIR)/src
+D4_PATCHES  = $(ECO_PATCHES) $(sort $(wildcard derivative/*.patch))
+D4_SETTINGS = flow/rxdsp4.tcl
+
+.PHONY: rxdsp4-src
+
+rxdsp4-src: $(D4_SRC)/patched.stamp
+
+# The derivative's patches apply in name order after release 1.1's
+$(D4_SRC)/patched.stamp: $(D4_PATCHES) $(ECO_COPIED)
+	rm -rf $(D4_SRC)
+	mkdir -p $(D4_SRC)/tests
+	cp -r rtl model $(D4_SRC)/
+	cp -r tests/tb tests/scan tests/xcheck $(D4_SRC)/tests/
+	rm -rf $(D4_SRC)/model/__pycache__
+	for patch in $(D4_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(D4_SRC) < $$patch || exit 1; done
+	python3 $(D4_SRC)/model/make_cases.py --tail-banks $(D4_BANKS) --seed 1 --output $(D4_SRC)/tests/cases \
+	  > $(D4_SRC)/cases.log 2>&1 || { tail -20 $(D4_SRC)/cases.log; exit 1; }
+	touch $@
+
+D4_RTL = $(addprefix $(D4_SRC)/,$(sort $(wildcard rtl/*.sv)))
+$(D4_RTL): $(D4_SRC)/patched.stamp ;
+
+# The derivative's flow: the block's rules in a make of their own, whose build folder is the derivative's
+D4_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(D4_DIR) TAIL_BANKS=$(D4_BANKS) RTL_FILES="$(D4_RTL)" \
+          DESIGN_SETTINGS=$(D4_SETTINGS)
+D4_SYNTH_DIR = $(D4_DIR)/synth
+D4_PNR_DIR   = $(D4_DIR)/pnr
+
+.PHONY: rxdsp4 rxdsp4-synth rxdsp4-place rxdsp4-final rxdsp4-gds rxdsp4-views
+
+rxdsp4: rxdsp4-gds rxdsp4-views
+
+rxdsp4-synth: $(D4_SRC)/patched.stamp
+	$(D4_MAKE) synth
+
+rxdsp4-place: $(D4_SRC)/patched.stamp
+	$(D4_MAKE) place
+
+rxdsp4-final: $(D4_SRC)/patched.stamp
+	$(D4_MAKE) final
+
+rxdsp4-gds: $(D4_SRC)/patched.stamp
+	$(D4_MAKE) gds
+
+rxdsp4-views: $(D4_SRC)/patched.stamp
+	$(D4_MAKE) views
+
+# Sign-off of the derivative
+D4_SIGNOFF_RUN = signoff run signoff/$(D4_NAME).toml -j $(SIGNOFF_CORES)
+
+.PHONY: signoff-ci-rxdsp4 signoff-early-rxdsp4 signoff-layout-rxdsp4
+
+signoff-ci-rxdsp4: $(D4_SRC)/patched.stamp
+	$(D4_SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_$(D4_NAME)
+
+signoff-early-rxdsp4: rxdsp4-place
+	$(D4_SIGNOFF_RUN) --early $(D4_PNR_DIR)/2_place.def --out $(BUILD_DIR)/signoff/early_$(D4_NAME)
+
+signoff-layout-rxdsp4: rxdsp4-gds
+	$(D4_SIGNOFF_RUN) --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout_$(D4_NAME)
+
+# The project's own checks on the derivative's layout, with the block's rules
+D4_OWN = scan-shift-rxdsp4 xcheck-rxdsp4 check-floorplan-rxdsp4 check-derates-rxdsp4 check-clock-tree-rxdsp4 \
+         check-sram-clocks-rxdsp4 check-views-rxdsp4
+
+.PHONY: $(D4_OWN) equiv-final-rxdsp4
+
+check-floorplan-rxdsp4: rxdsp4-place
+	$(D4_MAKE) check-floorplan
+
+check-derates-rxdsp4: rxdsp4-synth
+	$(D4_MAKE) check-derates
+
+check-clock-tree-rxdsp4: rxdsp4-final
+	$(D4_MAKE) check-clock-tree
+
+check-sram-clocks-rxdsp4: rxdsp4-final
+	$(D4_MAKE) check-sram-clocks
+
+check-views-rxdsp4: rxdsp4-views
+	$(D4_MAKE) check-views
+
+scan-shift-rxdsp4: rxdsp4-final
+	$(D4_MAKE) scan-shift
+
+# The patched four-state bench drives every code of release 1.1's map
+xcheck-rxdsp4: rxdsp4-final
+	$(D4_MAKE) xcheck XCHECK_TB=$(D4_SRC)/tests/xcheck/tb_xcheck.sv
+
+# The routed netlist against the derivative's RTL, in the block's two steps
+equiv-final-rxdsp4: rxdsp4-final
+	$(D4_MAKE) equiv-final
+
+# The derivative's bench and vectors on its copy: every run of release 1.1 at four banks
+D4_BENCH_RTL    = $(addprefix $(D4_SRC)/,$(BENCH_RTL))
+D4_TB           = $(D4_SRC)/tests/tb/cfg_master.sv $(D4_SRC)/tests/tb/tb_rxdsp.sv
+D4_CASES        = $(D4_SRC)/tests/cases
+D4_BENCH_RUNS  ?= $(ECO_BENCH_RUNS)
+D4_BENCH_TARGET ?= bench
+
+.PHONY: bench-rxdsp4 bench-rxdsp4-cross bench-rxdsp4-cross-id bench-rxdsp4-idle-bank
+
+bench-rxdsp4: rxdsp4-src
+	@$(MAKE) --no-print-directory $(D4_BENCH_TARGET) BENCH_RTL="$(D4_BENCH_RTL)" BENCH_TB="$(D4_TB)" \
+	  BENCH_DIR=$(D4_DIR)/bench BENCH_PLUSARGS=+cases=$(D4_CASES) BENCH_RUNS="$(D4_BENCH_RUNS)"
+
+# Cross run 3: the derivative's bench and four-bank vectors on release 1.1's three-bank RTL, which must fail in
+# every run (flow/eco.mk gives the rule). The runs that load the case files stop at the size of coef.hex. The
+# code_map run compares the ID with the vectors first, so it is a second cross with its own message, whose logs
+# go to id3 below. The depth run is left out, because it builds its own vectors with the tail frozen and sizes
+# its readback from the ID, and so passes on three banks.
+ECO_CROSS3_RTL    ?= $(ECO_BENCH_RTL)
+ECO_CROSS3_TB     ?= $(D4_TB)
+ECO_CROSS3_ARGS   ?= +cases=$(D4_CASES)
+ECO_CROSS3_RUNS   ?= $(filter-out depth code_map,$(D4_BENCH_RUNS))
+ECO_CROSS3_EXPECT ?= coef.hex does not hold 444 words for 3 tail banks
+D4_CROSS_ID_EXPECT = reads 0x52440302, expected 0x52440402
+
+bench-rxdsp4-cross: rxdsp4-src eco-src
+	$(call eco_cross,3)
+	@$(MAKE) --no-print-directory bench-rxdsp4-cross-id ECO_CROSS_DIR=$(ECO_CROSS_DIR)3/id \
+	  ECO_CROSS3_RUNS=code_map ECO_CROSS3_EXPECT='$(D4_CROSS_ID_EXPECT)'
+
+bench-rxdsp4-cross-id: rxdsp4-src eco-src
+	$(call eco_cross,3)
+
+# Cross run 4: the derivative's bench on a test-only variant whose bank 3 adapts and reads back but adds
+# nothing to the echo estimate (derivative/variants/idle_bank3.patch, which the copy never takes). Every run that
+# loads the case files must fail on a wrong afe_slicer_error, from symbol 576 or 577 on, where bank 3's first
+# adapted coefficients reach the slicer. The depth and code_map runs freeze the tail and pass. Pointing the run
+# at the copy itself (ECO_CROSS4_RTL='$$(D4_BENCH_RTL)') must make the target fail.
+D4_IDLE_DIR   = $(D4_DIR)/bench_idle_bank
+D4_IDLE_SRC   = $(D4_IDLE_DIR)/src
+D4_IDLE_PATCH = derivative/variants/idle_bank3.patch
+
+$(D4_IDLE_SRC)/patched.stamp: $(D4_SRC)/patched.stamp $(D4_IDLE_PATCH)
+	rm -rf $(D4_IDLE_SRC)
+	mkdir -p $(D4_IDLE_SRC)
+	cp -r $(D4_SRC)/rtl $(D4_IDLE_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(D4_IDLE_SRC) < $(D4_IDLE_PATCH)
+	touch $@
+
+ECO_CROSS4_RTL    ?= $(addprefix $(D4_IDLE_SRC)/,$(BENCH_RTL))
+ECO_CROSS4_TB     ?= $(D4_TB)
+ECO_CROSS4_ARGS   ?= +cases=$(D4_CASES)
+ECO_CROSS4_RUNS   ?= $(filter-out depth code_map,$(D4_BENCH_RUNS))
+ECO_CROSS4_EXPECT ?= afe_slicer_error
+
+bench-rxdsp4-idle-bank: ECO_CROSS_DIR = $(D4_IDLE_DIR)/cross
+bench-rxdsp4-idle-bank: rxdsp4-src $(D4_IDLE_SRC)/patched.stamp
+	$(call eco_cross,4)
+
+.PHONY: report-bank-paths-rxdsp4
+report-bank-paths-rxdsp4: $(D4_SRC)/patched.stamp
+	$(D4_MAKE) report-bank-paths
+
+# Small pictures of the derivative's layout for the run records (committed)
+# The viewer leaves out cells that are drawn smaller than a few pixels, which at 720 pixels hides every
+# standard cell of this die.
+D4_PICTURE_WIDTH = 1000
+runs/rxdsp4_place.png: $(D4_PNR_DIR)/2_place.def flow/picture.tcl
+	DEF=$(D4_PNR_DIR)/2_place.def IMAGE=$@ IMAGE_WIDTH=$(D4_PICTURE_WIDTH) KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
+	  > $(D4_DIR)/picture_place.log 2>&1 || { tail -20 $(D4_DIR)/picture_place.log; exit 1; }
+
+runs/rxdsp4_final.png: $(D4_PNR_DIR)/6_final.def flow/picture.tcl
+	DEF=$(D4_PNR_DIR)/6_final.def IMAGE=$@ IMAGE_WIDTH=$(D4_PICTURE_WIDTH) KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
+	  > $(D4_DIR)/picture_final.log 2>&1 || { tail -20 $(D4_DIR)/picture_final.log; exit 1; }
