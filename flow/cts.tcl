@@ -111,6 +111,12 @@ foreach pin [get_pins */A_CLK] {
     puts [format "SRAM clocks: %s at %.3f ns against a median of %.3f ns, on %s (about %.3f ns)" \
         [get_full_name $pin] $arrival $median [$target getName] $estimate]
 }
+
+# Early clocks for the launch registers of a critical path (a derivative's setting)
+if {[llength $early_clock_registers]} {
+    source flow/early_clocks.tcl
+    early_clocks $early_clock_registers $early_clock_lead
+}
 detailed_placement
 estimate_parasitics -placement
 

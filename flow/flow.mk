@@ -93,7 +93,7 @@ $(PNR_DIR)/1_3_pdn.odb: $(STAMP_DIR)/pdn.sum
 	$(call layout,pdn,$(PNR_DIR)/1_2_scan.odb)
 
 # Placement
-$(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/place.sum: $(PNR_DIR)/1_3_pdn.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/clock_gates.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Scan|Placement,$(PNR))
 
 $(PNR_DIR)/2_place.odb: $(STAMP_DIR)/place.sum
@@ -114,7 +114,7 @@ $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb flow/netlist.tcl
 	  > $(PNR_DIR)/logs/netlist.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/logs/netlist.log; exit 1; }
 
 # Clock trees
-$(STAMP_DIR)/cts.sum: $(PNR_DIR)/2_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/2_place.odb flow/cts.tcl flow/early_clocks.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS)|Placement|Clock tree,$(PNR))
 
 $(PNR_DIR)/3_cts.odb: $(STAMP_DIR)/cts.sum

@@ -15,11 +15,18 @@ foreach pattern $synchronizer_first_stages {
     }
 }
 
+# Port registers beside their pins
+if {[llength $port_register_ports]} {
+    source flow/port_registers.tcl
+    place_port_registers $port_register_ports
+}
+
 # Global placement
 # Routability-driven: the placer reads global routes and swells cells where they crowd. Placed on timing alone,
 # global routing ended with 13 gcell edges over capacity at its first pass and 36 after repair; placed so, 4
 # and 8 (both with the power grid's full-width via stacks).
 global_placement -timing_driven -routability_driven -density $place_density
+if {[llength $port_register_ports]} { release_port_registers }
 
 # Scan chains
 if {$scan_stitch_script ne ""} { source $scan_stitch_script }

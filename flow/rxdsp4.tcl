@@ -1,6 +1,13 @@
 # Settings of the derivative rxdsp4 (four tail banks), read over flow/settings.tcl
 
 # Floorplan
-# The outline is derived from the synthesized area at 60% until the derivative's RTL freezes after its first full
-# pass; it is then fixed here from the placed area at 60%, 1.5:1 (scripts/die_outline.py), as for release 1.0.
-set frozen_die {}
+# Frozen outline in um: the placed area of run R15 (2,987,138 um2) at 60% of the core, 1.5:1 (scripts/die_outline.py)
+set frozen_die {2761.29 1840.86}
+
+# Placement
+# The data ports' registers are fixed beside their pins, as the port budgets assume
+set port_register_ports {afe_* pcs_* cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}
+
+# Clock tree
+# The FFE's half-select registers launch the block's longest path (run R16): their clock is taken higher up
+set early_clock_registers {u_ffe.second_half* u_ffe.second_update*}

@@ -122,6 +122,14 @@ set routed_hold_margin   0.08
 # Derivative
 # A derivative's own settings file (DESIGN_SETTINGS, flow/rxdsp4.tcl for the four-bank block) is read last and
 # overrides the values above. Release 1.0 has none. Each stage's content stamp reads the derivative's file whole.
+# Steps that only a derivative turns on: ports whose registers are fixed beside their pins before global
+# placement, and how far from its pin the floorplan check allows such a register (um)
+set port_register_ports {}
+set port_register_reach 100.0
+# Registers whose clock is taken higher up the tree, and by how much earlier at least (ns)
+set early_clock_registers {}
+set early_clock_lead 0.30
+set early_clock_buffer sg13g2_buf_4
 if {[info exists ::env(DESIGN_SETTINGS)] && $::env(DESIGN_SETTINGS) ne ""} {
     source $::env(DESIGN_SETTINGS)
 }

@@ -356,6 +356,49 @@ result "port layers" "[llength $wrong_layer] off range" $signal_layers [expr {![
 foreach item [lrange $wrong_layer 0 9] {
     puts "    $item"
 }
+# Port registers beside their pins
+# Where the settings fix the data ports' registers beside their pins, each must lie within the reach of its pin,
+# found through the port buffers that repair adds.
+source flow/port_registers.tcl
+if {[llength $port_register_ports]} {
+    set far {}
+    set checked 0
+    set unread 0
+    foreach bterm [$block getBTerms] {
+        set wanted 0
+        foreach pattern $port_register_ports { if {[string match $pattern [$bterm getName]]} { set wanted 1 } }
+        if {!$wanted} continue
+        incr checked
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set registers [port_register_of $bterm]
+        if {![llength $registers]} {
+            if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+                incr unread
+            } else {
+                lappend far "[$bterm getName]: no register"
+            }
+            continue
+        }
+        foreach register $registers {
+            set box [$register getBBox]
+            set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+            set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+            set distance [um [expr {$dx + $dy}]]
+            if {$distance > $port_register_reach} {
+                lappend far [format "%s: %s %.1f um from its pin" [$bterm getName] [string map {\\ {}} [$register getName]] $distance]
+            }
+        }
+    }
+    result "port registers" "[llength $far] of $checked ports far ($unread unread)" "within $port_register_reach um of the pin" \
+        [expr {$checked > 0 && ![llength $far]}]
+    foreach item [lrange $far 0 9] {
+        puts "    $item"
+    }
+} else {
+    puts [format "%-28s %-30s %-30s %s" "port registers" "-" "not set for this design" "not judged"]
+}
 set supply_layers [lsort -unique [lmap pin $supply_pins { lindex $pin 1 }]]
 result "supply pins" [expr {[llength $supply_pins] ? $supply_layers : "none"}] TopMetal2 \
     [expr {[llength $supply_pins] && $supply_layers eq "TopMetal2"}]
