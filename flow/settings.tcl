@@ -130,6 +130,8 @@ set port_register_reach 100.0
 set early_clock_registers {}
 set early_clock_lead 0.30
 set early_clock_buffer sg13g2_buf_4
+# Sites either way that the trunk pin stage tries for a clock cell
+set trunk_pin_sites 12
 if {[info exists ::env(DESIGN_SETTINGS)] && $::env(DESIGN_SETTINGS) ne ""} {
     source $::env(DESIGN_SETTINGS)
 }

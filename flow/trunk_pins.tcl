@@ -25,6 +25,10 @@ set track_step [expr {round($track_pitch_x * $dbu)}]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Trial shifts of a cell, nearest first, up to the settings' reach
+set step_order {0}
+for {set steps 1} {$steps <= $trunk_pin_sites} {incr steps} { lappend step_order $steps [expr {-$steps}] }
+
 # Vertical Metal4 segments of a net, and its lower pieces that break the trunk rule: each one longer than a
 # landing, or the longest one where all of them together come to more than a landing for each pin
 proc wire_pieces {net} {
@@ -231,7 +235,7 @@ for {set round 1} {$round <= $trunk_pin_rounds} {incr round} {
         set best ""
         foreach with_signals {1 0} {
             foreach trial_orient $orients {
-                foreach steps {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+                foreach steps $step_order {
                     if {$steps == 0 && $trial_orient eq $orient} continue
                     set shift [expr {$steps * $site_step}]
                     if {![sites_free $inst [expr {$inst_left + $shift}]]} continue
@@ -272,7 +276,7 @@ for {set round 1} {$round <= $trunk_pin_rounds} {incr round} {
                 if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}} { dict set reroute [$pin_net getName] $pin_net }
             }
             lappend moved [$inst getName]
-            puts "Trunk pins: no clear column within twelve sites for [$inst getName], routed again with [lsort -unique $blockers]"
+            puts "Trunk pins: no clear column within $trunk_pin_sites sites for [$inst getName], routed again with [lsort -unique $blockers]"
             continue
         }
         lassign $best trial_orient shift
