@@ -283,6 +283,99 @@ requirements and this specification alone added DR-26 to DR-28.
        and coefficients are compared with the model.
      - ``+test=workload``
 
+Derivative at four tail banks
+-----------------------------
+
+The plan's own review of the derivative gave D4-1 to D4-5. A second review, made from the
+requirements, the plan and the specification's section on the derivative by a reader with no
+part in the work, before the derivative's layout, gave DR-35 to DR-40. It worked the four-bank
+cascade, the history schedule, the error delay at bank 3, the LMS phasing, the readback of
+taps 416 to 543, the ID and the SRAM clear through the RTL and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D4-1. TAIL_BANKS set from outside never reaches the sign-off, whose design
+       description takes defines only, while the bench instantiates the top without
+       parameters; the four-bank vectors meet a three-bank RTL.
+     - high
+     - make writes the derivative's sources as a copy with the default of TAIL_BANKS at 4,
+       and its design description, bench, synthesis and equivalence reference read it.
+     - the derivative's sign-off bench and rtl checks; ``make equiv-final-rxdsp4`` in CI;
+       ``make bench-rxdsp4-cross`` (four-bank bench on the three-bank RTL fails)
+   * - D4-2. CI's time with a third design, about twice release 1.1's.
+     - medium
+     - CI runs in four lanes side by side, its time is measured from a fresh clone, and what
+       the requirements do not ask of CI runs in make signoff.
+     - CI's time in the README and its run record
+   * - D4-3. The outline was to be fixed before routing, while the RTL freezes only after
+       the first full pass.
+     - low
+     - The outline is derived after the first full pass by release 1.0's rule and fixed in
+       ``flow/rxdsp4.tcl``; the floorplan check holds it. The locked limits take it as a
+       goal at the next review.
+     - ``make check-floorplan-rxdsp4`` (frozen outline); the goal is not in the locked limits
+       yet
+   * - D4-4. Software that tells releases apart by the revision byte alone takes the
+       derivative for release 1.1.
+     - low
+     - The interface document says that the bank byte and the revision byte together
+       identify a release and gives each release's ID.
+     - ``+test=registers`` at four banks (reads 0x5244_0402)
+   * - D4-5. The size check reads ``cells`` as the planned size and allows 1.5 times it.
+     - low
+     - No change; the limits file says how the check reads it.
+     - the derivative's size check
+   * - DR-35. CI ran no target of the derivative, so a patch that stops applying, a
+       four-bank bench failure or a broken flow would land unnoticed, and no proof covered
+       the derivative's routed netlist.
+     - high
+     - CI gained two lanes for the derivative: its sign-off function checks with the cross
+       run, and its flow through routing with the early, floorplan, layout and equivalence
+       checks.
+     - CI from a fresh clone (run record of CI's time)
+   * - DR-36. The port registers were not beside their pins. On the trial placement the
+       PCS pin registers sat 1.6 to 1.7 mm west of the east edge, drawn to the FIFO and
+       the slicer, so the crossing was wire inside the 2.9 ns budget; release 1.0's layout
+       has the same pattern.
+     - medium
+     - The derivative's flow fixes each data port's register on the rows beside its pin
+       before global placement, and the floorplan check fails a register more than 100 um
+       from its pin. Releases 1.0 and 1.1 stay as built.
+     - ``make check-floorplan-rxdsp4`` (port registers; it fails on run R16's placement,
+       with 59 of the 93 registered ports farther than 100 um)
+   * - DR-37. The specification and the integration notes gave no four-bank floorplan,
+       pins, clock branch or grid, and the PHY top would place release 2.0 from three-bank
+       pin positions.
+     - medium
+     - The specification's section on the derivative gives them, the grid is derived again
+       from the four-bank workload, and the integration notes give release 2.0's pins and
+       latencies.
+     - the derivative's sign-off (IR) and view checks
+   * - DR-38. The cascade text said bank 2 feeds bank 0; in the RTL banks 0, 1 and 2 end
+       at the combiner and only bank 3 (and 4) hop into another bank. The path report timed
+       a scan hop for that group.
+     - low
+     - The specification's text now follows the RTL, and the path report ends every group
+       on data pins and names the real hops.
+     - ``make report-bank-paths-rxdsp4`` (run R15)
+   * - DR-39. The specification counted 8 history reads per bank in 64 steps; the RTL makes
+       2 for bank 0 and 4 for every other bank (14 of 64 slots at four banks).
+     - low
+     - The specification gives the RTL's count; the power estimate's history line keeps its
+       1.6 mW surplus as margin.
+     - ``+test=workload`` at four banks (echo compared with the model)
+   * - DR-40. The specification cited a run record that did not exist yet, and the
+       interface's start-up text gave no SRAM count for four banks.
+     - low
+     - Run R15 is recorded; the interface gives nine SRAMs at four banks.
+     - runs/R15-rxdsp4-trial.rst
+
 The first review left some detail to the design, which the specification and the interface
 document now settle: operand widths, the register map, the AGC loop, the reset lengths and
 the strap pitch of the power grid.

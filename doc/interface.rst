@@ -492,7 +492,7 @@ Start-up
 --------
 
 After dsp_rst_n rises the dsp side leaves reset two dsp_clk cycles later and clears its
-SRAMs (seven at three banks) with 64 writes each, in parallel. The cfg side sends the
+SRAMs (seven at three banks, nine at four) with 64 writes each, in parallel. The cfg side sends the
 whole control bundle after its own reset is released and again after it sees the dsp reset
 released. The block
 is ready when the clear is done and a control bundle has been received since the dsp

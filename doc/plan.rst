@@ -256,10 +256,10 @@ Blocks whose read steps start before step 0 use zeros.
 
 At the end of its last adds a bank loads its 32 sums into an output shift register in one
 cycle and sends one sum per strobe. The streams are added in a cascade that follows the
-bands and ends at bank 0: bank 3 into bank 1 along the north bands, bank 2 (and bank 4 into
-bank 2) along the south bands into bank 0, and the north sum into bank 0 through the west
-column. Each hop is one register that advances on the strobe, which is why a bank starts
-h_b steps early. Bank 0's sum for sample n leaves its shift register in cycle 4 after
+bands and ends at the combiner beside bank 0. Bank 3 adds into bank 1's output register
+along the north bands (and bank 4 into bank 2's along the south bands), and the combiner
+adds the streams of banks 0, 1 and 2, the last two through the west column. Each hop is
+one register that advances on the strobe, which is why a bank starts h_b steps early. Bank 0's sum for sample n leaves its shift register in cycle 4 after
 strobe n and reaches the combiner in cycle 5.
 
 Symbols
@@ -267,9 +267,11 @@ Symbols
 
 A block of bank b spans x[n-159-128b] to x[n-1-128b], which is five history words, and an
 LMS period spans six. Each bank keeps rings of five words for the filter and six for the
-gradient, so it reads one new history word per block and two per period. That is 8 history
-reads per bank in 64 steps, 24 of the 64 read slots at three banks and 40 at five. The
-newest symbols, not yet in the SRAM, come from the history's flops. The history logic
+gradient, so it reads one new history word per block and two per period. Bank 0's newest
+filter word is still in the history's flops, so it reads only its two gradient words. That
+is 2 history reads in 64 steps for bank 0 and 4 for every other bank, 10 of the 64 read
+slots at three banks, 14 at four and 18 at five. The newest symbols, not yet in the SRAM,
+come from the history's flops. The history logic
 sends each bank its words over a narrow pipelined path through the west column.
 
 LMS periods
@@ -623,7 +625,7 @@ Part                            Basis                                           
 =============================== ================================================ ============
 coefficient SRAMs, 3            1.5 accesses a step                              20.0
 accumulator SRAMs, 3            2 accesses a step                                26.6
-history SRAM                    about 0.53 accesses a step                       2.4
+history SRAM                    counted as 34 accesses in 64 steps               2.4
 flop clock pins                 16,330 flops, 60% enabled, 26 fJ a cycle         40
 clock tree                      buffers and wires                                20
 combinational logic             94,000 cells, 0.15 toggles a cycle, 18 fJ        40
@@ -632,7 +634,9 @@ total                                                                           
 =============================== ================================================ ============
 
 That is 131 mA per rail over the 4.29 mm2 core, or J = 30 nA/um2 on average. We size the
-grid for 1.25 J to cover the denser bank regions.
+grid for 1.25 J to cover the denser bank regions. The history line was first written for 34
+accesses in 64 steps, from a miscount of its reads (see "Symbols"); the 12 that it makes
+take 0.8 mW, so the estimate is 1.6 mW high, and we keep it as a margin.
 
 Straps and drop
 ---------------
@@ -926,3 +930,167 @@ after, and the paths through the new cells have at least 4.6 ns of setup slack a
 of hold slack in the layout's own timing (run R13), so no repair was needed. The stage would
 have to be extended with a repair of those paths alone if one missed.
 
+
+
+Derivative at four tail banks
+=============================
+
+Release 2.0 is the block at TAIL_BANKS = 4, the size that the requirements plan: 544 echo
+taps, four tail banks and nine 64x64 SRAMs (four coefficient, four accumulator and the
+history). It carries release 1.1's function, with its ports, code map, clocks, modes,
+constraints, latency of 11 cycles and throughput of one symbol every two cycles. What
+changes is the bank count, the ID (0x5244_0402, since its bank byte reads 4), the echo span
+(taps 0 to 543) and the layout, which has its own outline, floorplan and sign-off
+(``signoff/rxdsp4.toml``). Releases 1.0 and 1.1 stay as they are and still build byte for
+byte.
+
+How it is built
+---------------
+
+Nothing under ``rtl/``, ``tests/``, ``model/`` or ``eco/`` changes, and the sign-off's design
+description cannot set a parameter, because it takes defines only and the testbench
+instantiates the top without parameters. make therefore writes the derivative's sources as a
+copy (``make rxdsp4-src``): release 1.0's RTL, testbench and model, then release 1.1's
+patches, then the patches in ``derivative/``, the first of which sets the default of
+TAIL_BANKS to 4. The copy's model writes its vectors at four banks. The design description
+(``derivative/rxdsp4.json``), the testbench runs, synthesis and the equivalence reference
+all read that copy, and the flow runs in ``build/rxdsp4`` with the settings of
+``flow/rxdsp4.tcl`` read over the block's.
+
+The testbench learns the bank count from the ID and checks that the case files hold the
+coefficient words of that many banks, so the four-bank vectors stop at once on a three-bank
+RTL (``make bench-rxdsp4-cross``).
+
+Size
+----
+
+The first synthesis of the copy (run R15) gave 133,890 cells, 20,318 registers and 297
+clock gates, with 2.52 mm2 of cells and macros, against 111,188 cells and 16,330 registers at
+three banks. That is within what one sign-off run handles on our machines at 130 nm.
+
+Floorplan and outline
+---------------------
+
+The floorplan script places the four banks by index into the same slots as at three banks.
+Bank 3 takes the north band of the east column, which now holds two banks like the middle
+one: C3 on the north edge with its pins down, A3 with its pins up and A2 with its pins down
+back to back along the center line, and C2 on the south edge with its pins up. The A3/A2
+wall is flush east, so it closes the east edge at mid-height, and the six PCS pins sit in
+the middle of bank 2's band, where their path to the FIFO and the slicer runs west through
+that band.
+
+::
+
+    north: cfg, scan, clock and reset pins over the west column only
+    +-------------------+----------------------+----------------------+
+    | cfg_regs, cfg_cdc | C1 (pins down)       | C3 (pins down)       |
+    | AGC, FFE          | bank 1 logic         | bank 3 logic         |
+    | slicer loop       | A1 (pins up)         |                      |
+    | DFE, notch        | history logic        | A3 (pins up)         |
+    | echo head, FIFO   | H (pins up)          | A2 (pins down)       |  east:
+    | tail combiner     | A0 (pins down)       |                      |  PCS pins in
+    | LMS engine root   | bank 0 logic         | bank 2 logic         |  bank 2's band
+    |                   | C0 (pins up)         | C2 (pins up)         |
+    +-------------------+----------------------+----------------------+
+    |<---- 725 um ----->|<------ 1039 um ----->|<------ 976 um ------>|   core height 1818 um
+    west: AFE pins at mid-height, next to the FFE and the slicer loop
+
+The trial placement (run R15) ran on a die sized from the synthesized area, 2687.58 x
+1791.72 um, and placed 2,987,138 um2 of standard cells and macros. The derivative's RTL froze
+after its first full pass (run R16) without a change beyond the bank count, so the outline
+was then derived from that placed area by release 1.0's rule (``scripts/die_outline.py``: 60%
+of the core, 1.5:1, whole rows and sites). The die is 2761.29 x 1840.86 um (5.08 mm2) and the
+core 2740.80 x 1818.18 um, and ``flow/rxdsp4.tcl`` fixes it (``frozen_die``), which the
+floorplan check holds. Both bank columns are sized from their own areas at 60% (1039.20 and
+976.32 um), and the west column takes the remaining 725.28 um, where its logic fills 47% of
+the room. The west column is wider than at three banks, which keeps the FFE, the slicer loop
+and the register port out of the congestion that the trial die had there.
+
+Every data port's register is fixed on the rows beside its pin before global placement and
+then legalized like any other cell, so each input is captured and each output launched
+within 100 um of its pin, as the port budgets assume. The placer alone had drawn the PCS pin
+registers 1.7 mm west, towards the FIFO and the slicer (run R15). The mid registers of the
+PCS port then fall about halfway across the die, so each of the two hops covers about a
+millimetre in a cycle. Releases 1.0 and 1.1 keep their placement.
+
+Power grid
+----------
+
+The grid keeps release 1.0's straps (TopMetal1 and TopMetal2 5 um wide at a pitch of 100 um
+for each net, Metal5 straps over every SRAM), and we derive it again for four banks. Scaled
+from the three-bank estimate above, a fourth bank adds a coefficient and an accumulator SRAM
+(15.6 mW) and a quarter more flops, clock and logic, for about 199 mW at the typical corner.
+That is 166 mA per rail over the 4.98 mm2 core, J = 33 nA/um2, and we size for 1.25 J =
+4.17e-8 A/um2. A TopMetal2 strap fed at both ends over the 2761 um die then drops
+
+::
+
+    4.17e-8 x 100 x (0.0145 / 5) x 2761^2 / 8 = 11.5 mV
+
+and the vias, TopMetal1 and the rails add about 0.6 mV as in the three-bank table, so about
+12 mV in all, 1.0% of 1.2 V against the 2% limit. The straps keep a margin of two on the
+estimate, which is itself about four times the measured workload power at three banks, so
+they stay as they are. The sign-off's IR check measures the drop on the four-bank workload.
+
+Clock tree
+----------
+
+The tree is built as at three banks, with its trunk on Metal4 and Metal5 at double width
+and its leaves on Metal2 and Metal3, the clock gates near their registers and split only by
+band. The tree builder reaches bank 3's band, like every other band, with trunk nets on
+Metal4 and Metal5, which the trunk report checks one by one. The routed tree of run R19 has 1,374 trunk and 4,817 leaf nets, and the trunk report is
+clean. The registers' clocks arrive from 1.63 to 2.13 ns at the slow corner (median
+2.01 ns), and all nine SRAM clocks 217 to 358 ps before that median.
+
+Two changes serve the larger tree. The FFE's sixteen half-select registers launch the
+block's longest path, through the operand multiplexers and multipliers into the partial
+sums, which are clocked through a gate four levels below the trunk while the select
+registers sat five levels down; the tree lost 0.5 ns of that path to skew at the slow
+corner. Their only input is one register, so the tree stage moves them to buffers of their
+own, eight at most to a buffer, hung where their clock lands at least 0.30 ns earlier
+(``flow/early_clocks.tcl``). And every clock cell keeps three empty sites on each side in
+place of two, so that the trunk pin stage finds a column clear of other trunk wires for each
+of them.
+
+What differs from release 1.1
+-----------------------------
+
+====================== ============================ ============================
+item                   release 1.1                  release 2.0 (rxdsp4)
+====================== ============================ ============================
+TAIL_BANKS             3                            4
+echo taps              416                          544
+SRAMs                  7                            9
+ID                     0x5244_0302                  0x5244_0402
+registers              16,330                       20,318
+die                    2483.46 x 1655.64 um         2761.29 x 1840.86 um
+scan chains            16 of 1,020 or 1,021 flops   16 of 1,269 or 1,270 flops
+port registers         placed by timing alone       fixed beside their pins
+FFE select clocks      from the tree                taken 0.3 ns earlier
+clock cell padding     2 sites                      3 sites
+====================== ============================ ============================
+
+Ports, port names, clocks, modes, constraints, latency, throughput, the register map up to
+the last tail tap and every function of release 1.1 are the same. The layout is new, so
+nothing of release 1.1's placement or routing carries over.
+
+Verification at four banks
+--------------------------
+
+The testbench runs of release 1.1 all pass on the copy with the four-bank vectors, through
+the patches ``derivative/tb_*.patch``. The depth run reads all 572 coefficient words back
+three times and needs 755 us of simulated time, so its watchdog was raised from 600 to
+1200 us. The registers run now prints the ID and the taps that it read back, and it reads one
+tail word of each bank with the strobes running, against the bound of 32 strobes and 16
+cfg_clk cycles. The fifo run checks a lone too-close event in STATUS. The last two were
+written for mutants that survived the first draw at four banks.
+
+The model's echo reaches into bank 3's span with a reflection at tap 472 (about -30 dB of the
+echo's power). Small as it is, bank 3 adapts 121 of its 128 coefficients, and without its
+partial sum the workload's first wrong slicer error comes at symbol 576, where its first
+adapted block reaches the slicer. ``make bench-rxdsp4-idle-bank`` builds a test-only copy
+whose bank 3 adapts and reads back but adds nothing to the echo estimate, and every run that
+loads the case files must fail on it. ``make bench-rxdsp4-cross`` runs the four-bank bench
+on release 1.1's three-bank RTL, where every such run stops on the size of the coefficient
+file and the code_map run on the ID. The depth, code_map, saturation and limits runs build
+their own vectors with the tail frozen, so they cannot tell three banks from four.

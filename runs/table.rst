@@ -4,7 +4,8 @@ Runs
 One line for each run that decided something. WNS and TNS are setup at the slow corner on
 dsp_clk, hold at the fast corner; "-" where the stage did not give the figure. The R09 trials
 are layouts built outside the repository's history, timed by the sign-off's slack check
-alone; their record describes each.
+alone; their record describes each. From R15 on, rows at four banks are the derivative rxdsp4;
+R15 and R17A give the layout's own timing, the others the sign-off's.
 
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================
 run   commit      banks  stage      WNS ns   TNS ns    hold ns   overflow   DRC   area um2 (utilization)      record
@@ -27,4 +28,9 @@ R10   f171b14     3      mutants    -        -         -         -          -   
 R11   0d87c97     3      sign-off   +0.134   0.000     +0.058    1 edge     0     2,525,366 (62.8%)           R11-whole-signoff
 R13   b19e030     3      sign-off   +0.134   0.000     +0.058    1 edge     0     ECO: +22 -16 cells (62.8%)   R13-release-1.1-eco
 R14   ee9de01     3      sign-off   +0.134   0.000     +0.058    1 edge     0     ECO: +22 -16 cells (62.8%)   R14-release-1.1
+R15   32dfa9d     4      placement  +0.063   0.000     -         -          -     2,987,138 (63%)             R15-rxdsp4-trial
+R16   32dfa9d     4      sign-off   -0.201   -2.405    +0.041    3 edges    0     2,649,300 (66%)             R16-rxdsp4-first-full-pass
+R17A  -           4      routed     +0.108   0.000     +0.104    1 edge     0     3,100,503 (62%)             R17-rxdsp4-outline-and-port-registers
+R17B  -           4      slack      -0.099   -0.469    +0.059    4 edges    0     (63%)                       R17-rxdsp4-outline-and-port-registers
+R18   8bd1ec5     4      slack      +0.110   0.000     +0.047    1 edge     0     (63%)                       R18-rxdsp4-early-clocks
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================
