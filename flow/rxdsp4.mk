@@ -72,6 +72,15 @@ D4_SIGNOFF_RUN = signoff run signoff/$(D4_NAME).toml -j $(SIGNOFF_CORES)
 signoff-ci-rxdsp4: $(D4_SRC)/patched.stamp
 	$(D4_SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_$(D4_NAME)
 
+# The same checks in two runs that CI starts side by side, since the mutant check alone takes as long as the
+# bench and coverage together at four banks
+.PHONY: signoff-ci-bench-rxdsp4 signoff-ci-mutants-rxdsp4
+signoff-ci-bench-rxdsp4: $(D4_SRC)/patched.stamp
+	$(D4_SIGNOFF_RUN) --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff/ci_$(D4_NAME)
+
+signoff-ci-mutants-rxdsp4: $(D4_SRC)/patched.stamp
+	$(D4_SIGNOFF_RUN) --only mutants --out $(BUILD_DIR)/signoff/ci_mutants_$(D4_NAME)
+
 signoff-early-rxdsp4: rxdsp4-place
 	$(D4_SIGNOFF_RUN) --early $(D4_PNR_DIR)/2_place.def --out $(BUILD_DIR)/signoff/early_$(D4_NAME)
 
