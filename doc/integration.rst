@@ -258,6 +258,59 @@ pcs_rx_valid         2.190 / 0.854          2.190 / 0.854          2.847 / 0.322
 ``make views-eco`` writes release 1.1's views into ``build/eco1/views`` beside release 1.0's
 and runs the same view checks on them.
 
+Derivative rxdsp4 (release 2.0, in work)
+=========================================
+
+The derivative at four tail banks is a different block for the top: a larger die, its own
+pins and its own clock latency. Its ports, port names, budgets, clocks, resets, register map
+(up to tail tap 543) and release 1.1's code map are the same, and its ID reads 0x5244_0402.
+The figures below come from its whole sign-off, run R19 (layout of commit 44c901b), and from
+its routed DEF. Release 2.0 is not declared yet, so they may still move.
+
+=================================== ====== ====== ======== ===================================
+Pins (rxdsp4)                       Count  Edge   Layer    Position (um from the die's origin)
+=================================== ====== ====== ======== ===================================
+afe_adc_data                        10     west   Metal3   y 948.78 to 970.62
+afe_slicer_error, afe_error_valid,  16     west   Metal3   y 960.54 to 979.86
+afe_pga_gain, afe_adc_strobe
+pcs_tx_valid, pcs_tx_symbol,        6      east   Metal3   y 492.66 to 496.86
+pcs_rx_valid, pcs_rx_decision
+scan_in                             16     north  Metal4   x 11.04 to 25.44
+cfg_wdata, cfg_addr, cfg_rdata,     79     north  Metal4   x 627.36 to 711.84
+cfg_write, cfg_req, cfg_ack
+scan_out, scan_en, scan_mode        18     north  Metal4   x 600.48 to 712.80
+dsp_rst_n, cfg_rst_n                2      north  Metal4   x 713.76 and 714.72
+cfg_clk, dsp_clk                    2      north  Metal4   x 614.88 and 725.28
+=================================== ====== ====== ======== ===================================
+
+The PCS pins now sit in the middle of bank 2's band, at 27% of the die's height, because the
+A3/A2 wall closes the east edge at mid-height. Every data port's register lies within 100 um
+of its pin.
+
+========================= =================== =================== ===================
+Figure (rxdsp4, R19)      slow_1p08V_125C     typ_1p20V_25C       fast_1p32V_m40C
+========================= =================== =================== ===================
+dsp_clk insertion delay   2.083 ns            1.405 ns            0.994 ns
+cfg_clk insertion delay   0.519 ns            0.341 ns            0.239 ns
+dsp_clk port skew         0.148 ns            0.085 ns            0.056 ns
+========================= =================== =================== ===================
+
+================================= ==================================================
+Figure                            Value (rxdsp4, run R19)
+================================= ==================================================
+die size                          2761.29 x 1840.86 um, fixed in ``flow/rxdsp4.tcl``
+cell count                        133,880 after synthesis
+SRAM macros                       9
+power at the workload             45.36 mW at the typical corner
+static drop, VDD and VSS          2.03 mV (0.169%) and 1.46 mV (0.122%)
+SRAM clocks                       217 to 358 ps before the registers' median
+scan chain lengths                16 chains of 1,269 or 1,270 flops
+================================= ==================================================
+
+The power grid keeps release 1.0's straps, which the top connects at both ends as before.
+``make rxdsp4`` writes the derivative's views into ``build/rxdsp4/views`` and runs the view
+checks on them, which pass on this layout; the views are not a hand-off until release 2.0.
+
 What was not checked
 ====================
 

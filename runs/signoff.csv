@@ -18,6 +18,25 @@ rxdsp,setup_slack_ns,0.134419
 rxdsp,synth_cells,111181
 rxdsp,timed_endpoints,99427
 rxdsp,wire_length_um,5.60377e+06
+rxdsp4,bench_cycles_per_symbol,2
+rxdsp4,bench_latency_cycles,11
+rxdsp4,bench_max_latency_cycles,11
+rxdsp4,bench_min_latency_cycles,11
+rxdsp4,cell_area_um2,2.66593e+06
+rxdsp4,core_area_um2,4.98327e+06
+rxdsp4,die_area_um2,5.08315e+06
+rxdsp4,excepted_endpoints,3186
+rxdsp4,exceptions,22
+rxdsp4,hold_slack_ns,0.049258
+rxdsp4,latency_spread_cycles,0
+rxdsp4,max_delays_ns,6.4
+rxdsp4,multicycles,3
+rxdsp4,period_ns,6.4
+rxdsp4,power_mw,45.3638
+rxdsp4,setup_slack_ns,0.152764
+rxdsp4,synth_cells,133881
+rxdsp4,timed_endpoints,123639
+rxdsp4,wire_length_um,6.84953e+06
 rxdsp_eco1,bench_cycles_per_symbol,2
 rxdsp_eco1,bench_latency_cycles,11
 rxdsp_eco1,bench_max_latency_cycles,11

@@ -6,9 +6,12 @@ PAM3 slicer, a 4-tap adaptive notch and one LMS engine that adapts them all from
 error. It takes one 10-bit ADC sample and one transmit symbol every second cycle of dsp_clk
 (156.25 MHz) and gives one decision 11 cycles later. It is one flat block on IHP SG13G2 with
 seven 64x64 SRAMs, to be closed for AEC-Q100 Grade 1 with the aging derates of the
-specification.
+specification. Its derivative rxdsp4 has four tail banks (544 echo taps, nine SRAMs), the
+size that the requirements plan, and is laid out and signed off on its own.
 
 ![Routed design, layout of run R11](runs/final.png)
+
+![Routed derivative rxdsp4, layout of run R19](runs/rxdsp4_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review
 table `doc/design_review.rst` and the notes for chip integration `doc/integration.rst`.
@@ -19,6 +22,74 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 |---|---|---|---|
 | 1.0 | f40267d | R11 (whole sign-off, SIGNOFF PASS), R12 (release run from a clean clone) | first release |
 | 1.1 | ee9de01 | R13 (ECO and its whole sign-off, SIGNOFF PASS), R14 (release run from a fresh clone with the locked limits beside it, SIGNOFF PASS for 1.0 and 1.1) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
+| 2.0 (in work) | - | R15 to R19 (derivative rxdsp4, SIGNOFF PASS in R19) | four tail banks (544 echo taps, nine SRAMs), ID 0x5244_0402, its own outline and layout; not declared |
+
+## Derivative rxdsp4 (release 2.0, in work)
+
+The derivative is the block at TAIL_BANKS = 4, the size that the requirements plan: 544 echo
+taps and nine SRAMs, with release 1.1's function (ID 0x5244_0402). make writes its sources as
+a copy (`make rxdsp4-src`: release 1.0's RTL, release 1.1's patches, then the patches in
+`derivative/`, whose only RTL change sets the default of TAIL_BANKS to 4) and builds it in
+`build/rxdsp4` with the settings of `flow/rxdsp4.tcl` over the block's (`make rxdsp4`). Its
+sign-off configuration is `signoff/rxdsp4.toml` with the locked `signoff/rxdsp4.limits.toml`.
+Releases 1.0 and 1.1 are unchanged and still build byte for byte (routed DEF and GDS md5
+a8aebf9e and a0c1c4c6 for 1.0, 6c9128ef and 8c92051a for 1.1, as in R14, rebuilt on 44c901b).
+The plan's section "Derivative at four tail banks" describes it.
+
+**RTL freeze.** The derivative's RTL froze after its first full pass (run R16) at commit
+32dfa9d, where `derivative/tail_banks_4.patch` came in; the placed timing of R15 needed no
+pipeline change. Later changes to the derivative's patches are the testbench patches
+(`derivative/tb_*.patch`), each for a failing run or a mutant survivor.
+
+**Outline.** 2761.29 x 1840.86 um (5,083,148 um2), from the trial's placed area of
+2,987,138 um2 at 60%, 1.5:1, by release 1.0's rule (run R15, `scripts/die_outline.py`), fixed
+in `flow/rxdsp4.tcl` at commit 8bd1ec5 and held by `make check-floorplan-rxdsp4`. The locked
+limits of rxdsp4 do not carry it as a goal yet; that comes with the next review.
+
+**rxdsp4, SIGNOFF PASS (run R19, layout of commit 44c901b).** The whole sign-off in both
+modes with the locked limits beside the project gave `SIGNOFF PASS rxdsp4: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`, and `--record` wrote its figures to
+`runs/signoff.csv`. Every project check passed on that layout. Release 2.0 is not declared:
+its outline goal in the locked limits, its hand-off and its release run come with a later
+issue.
+
+| target (rxdsp4) | specification | measured | run |
+|---|---|---|---|
+| throughput, latency | 2 cycles per symbol; at most 12 cycles, fixed | 2.0; 11 cycles, min = max | R19 |
+| size | about 108,000 cells (the locked bar reads 216,000 and allows 1.5 times it) | 133,880 after synthesis (131,100 without buffers and ties), 20,318 registers | R15, R19 |
+| setup, slow corner, aging derates | WNS >= 0 | +0.153 ns (func), +4.96 ns (shift) | R19 |
+| hold, all corners | >= 0 | +0.049 ns (fast, func), +0.060 ns (fast, shift) | R19 |
+| outline | placed area at 60%, 1.5:1, fixed at RTL freeze | 2761.29 x 1840.86 um, held by the floorplan check; no goal in the locked limits yet | R15, R19 |
+| floorplan | bank 3 north-east, A3/A2 wall at the center line, PCS pins in bank 2's band | as planned; port registers within 100 um of their pins | R19 (`make check-floorplan-rxdsp4`) |
+| new four-bank paths | met at placement within about 5% of the period | bank 3 into bank 1 +0.461 ns, PCS in +1.746 ns, out +0.913 ns at placement | R15 |
+| scan | 16 balanced chains | 1,269 or 1,270 flops; every chain shifts | R19 |
+| clock trunk, leaves | Metal4/Metal5 at double width; Metal2/Metal3 | trunk report clean (1,374 trunk, 4,817 leaf nets) | R19 |
+| SRAM clocks | on time or early at all nine | 217 to 358 ps before the registers' median | R19 |
+| global routing | no edge over its tracks or the held capacity | none over its tracks; 1 edge one track over the held capacity (FFE update logic, cause in R19) | R19 |
+| detailed routing, DRC, LVS, antennas | clean | clean | R19 |
+| static IR drop | 2% per rail | 0.169% VDD, 0.122% VSS; grid derived again for four banks in the plan | R19 |
+| power, workload | reported | 45.36 mW at the typical corner | R19 |
+| equivalence | routed netlist equal to the derivative's RTL | proved in two steps (`make equiv-final-rxdsp4`, in CI); the sign-off's rtl and equiv checks pass | R19 |
+| coverage, mutants | 90%; the sign-off's bars | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 | R19 |
+| bench at four banks | every run passes; a missing or idle bank 3 fails | 12 of 12; the three-bank build and an idle bank 3 fail every traffic run | R19, `make bench-rxdsp4-cross`, `make bench-rxdsp4-idle-bank` |
+| releases 1.0 and 1.1 | byte for byte as in R14 | DEF and GDS md5 unchanged | rebuilt on 44c901b |
+
+Open and known weak for rxdsp4:
+
+- The outline is not yet a goal on die_area_um2 in the locked limits (next review).
+- Global routing's one edge over the held capacity, with the routed repair's updates seeing
+  up to eight; the cause is the FFE's update logic, as in release 1.0.
+- The whole release run (`make signoff` over all three designs with `--release`) was not run
+  here; `signoff run signoff/rxdsp4.toml --release` ran alone (run R20).
+- CI took 42 min 43 s from a fresh clone with the four lanes (run R19, measured while a whole
+  sign-off ran beside it), over its 30-minute aim; the derivative's mutant check now has a
+  lane of its own (measured in run R20).
+- The depth, code_map, saturation and limits runs freeze the tail and cannot see bank 3; the
+  other runs catch an idle bank 3 from symbol 576 on, and the short case's runs with only
+  12 to 15 errors.
+- The five mutant survivors of release 1.0 stand at four banks too, argued equivalent and not
+  proved (R10).
+- The DFE accumulator's saturation (dfe.sv lines 218 to 221) is never reached by the bench.
 
 ## Release 1.1
 
@@ -133,9 +204,8 @@ Open and known weak:
 
 - No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
   that logic each fail `+test=code_map` (run R13).
-- `make signoff` does not pass the sign-off's `--release` option, so its release bars were
-  not applied in the release runs R12 and R14. The Makefile still holds `ci-clock-tree`,
-  which CI no longer calls.
+- The sign-off's `--release` option was not applied in the release runs R12 and R14; `make
+  signoff` now passes it, and no release run has been made with it yet.
 
 - Global routing ends with one gcell edge one track over the capacity held back for the
   detailed router (two during the routed repair's updates), with free tracks, in the FFE's
@@ -161,10 +231,9 @@ Open and known weak:
 - A plain two-state gate simulation from a random start fails where a reset is held from
   power-up (the inferred clock gates stay shut); the sign-off's gate simulation, which
   applies such a reset, passes. See the plan's known weaknesses.
-- CI took 20 min 56 s from a fresh clone of ee9de01 (`.ci/run` with an empty HOME, every
-  step passed, run R14), within the 30 minutes it aims at. It runs the simulations beside the
-  layout; the sign-off's mutant check (about 21 minutes) sets its time, so a slower machine
-  or a larger draw would take it past 30 minutes.
+- CI covers release 1.0 with its ECO and the derivative rxdsp4, in five lanes side by side
+  (see the derivative's section for its time). With release 1.0 and 1.1 alone it took
+  20 min 56 s from a fresh clone of ee9de01 (run R14).
 - FIFO depths one or two past the upper bound still cancel the echo at the slicer in a trial
   outside the bench; the interface document says why.
 
@@ -193,11 +262,16 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make gds               # the flow from RTL to GDS
     make views             # the hand-off views in build/views, and their checks
     make check-views-wrong-derates # the timing view check on a fast model with the slow derates, which must fail
-    make signoff           # both releases from the checkout, their whole sign-offs and the project's checks (about two hours)
+    make signoff           # releases 1.0 and 1.1 and the derivative from the checkout, their whole sign-offs under the release bars and the project's checks
     make eco               # release 1.1: the patched copy, its synthesis and the ECO stage on release 1.0's routed database
     make views-eco         # release 1.1's views in build/eco1/views, and their checks
     make bench-eco         # release 1.1's bench on the patched copy
     make bench-eco-cross   # each release's bench on the other release's RTL, which must fail
+    make rxdsp4            # the derivative at four banks: its patched copy, flow, GDS and views in build/rxdsp4
+    make bench-rxdsp4      # the derivative's bench at four banks
+    make bench-rxdsp4-cross      # the four-bank bench on release 1.1's three-bank RTL, which must fail
+    make bench-rxdsp4-idle-bank  # the four-bank bench on a copy whose bank 3 adds nothing, which must fail
+    make report-bank-paths-rxdsp4  # worst paths of the four-bank groups on the placed database
     make equiv-eco         # release 1.1's routed netlist against the patched RTL, in three steps
     make equiv-eco-cross   # its middle step against release 1.0's netlist, which must find a difference
     make signoff-early     # the sign-off's early check on the placed design
