@@ -13,16 +13,21 @@ ECO_COPIED  = $(wildcard rtl/*.sv) $(wildcard tests/tb/*.sv tests/scan/*.sv test
 
 eco-src: $(ECO_SRC)/patched.stamp
 
+# A patched copy: $(1) is its folder, $(2) the patches in order and $(3) the bank count of its vectors
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r rtl model $(1)/
+	cp -r tests/tb tests/scan tests/xcheck $(1)/tests/
+	rm -rf $(1)/model/__pycache__
+	for patch in $(2); do patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+	python3 $(1)/model/make_cases.py --tail-banks $(3) --seed 1 --output $(1)/tests/cases \
+	  > $(1)/cases.log 2>&1 || { tail -20 $(1)/cases.log; exit 1; }
+	touch $(1)/patched.stamp
+endef
+
 $(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(ECO_COPIED)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl model $(ECO_SRC)/
-	cp -r tests/tb tests/scan tests/xcheck $(ECO_SRC)/tests/
-	rm -rf $(ECO_SRC)/model/__pycache__
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 $(ECO_SRC)/model/make_cases.py --tail-banks $(TAIL_BANKS) --seed 1 --output $(ECO_SRC)/tests/cases \
-	  > $(ECO_SRC)/cases.log 2>&1 || { tail -20 $(ECO_SRC)/cases.log; exit 1; }
-	touch $@
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(TAIL_BANKS))
 
 # Synthesis of the patched RTL, with release 1.0's script and settings
 ECO_SYNTH_DIR = $(ECO_DIR)/synth

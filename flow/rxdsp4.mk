@@ -26,15 +26,7 @@ rxdsp4-src: $(D4_SRC)/patched.stamp
 
 # The derivative's patches apply in name order after release 1.1's
 $(D4_SRC)/patched.stamp: $(D4_PATCHES) $(ECO_COPIED)
-	rm -rf $(D4_SRC)
-	mkdir -p $(D4_SRC)/tests
-	cp -r rtl model $(D4_SRC)/
-	cp -r tests/tb tests/scan tests/xcheck $(D4_SRC)/tests/
-	rm -rf $(D4_SRC)/model/__pycache__
-	for patch in $(D4_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(D4_SRC) < $$patch || exit 1; done
-	python3 $(D4_SRC)/model/make_cases.py --tail-banks $(D4_BANKS) --seed 1 --output $(D4_SRC)/tests/cases \
-	  > $(D4_SRC)/cases.log 2>&1 || { tail -20 $(D4_SRC)/cases.log; exit 1; }
-	touch $@
+	$(call patched_copy,$(D4_SRC),$(D4_PATCHES),$(D4_BANKS))
 
 D4_RTL = $(addprefix $(D4_SRC)/,$(sort $(wildcard rtl/*.sv)))
 $(D4_RTL): $(D4_SRC)/patched.stamp ;
