@@ -72,18 +72,21 @@ issue.
 | equivalence | routed netlist equal to the derivative's RTL | proved in two steps (`make equiv-final-rxdsp4`, in CI); the sign-off's rtl and equiv checks pass | R19 |
 | coverage, mutants | 90%; the sign-off's bars | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 | R19 |
 | bench at four banks | every run passes; a missing or idle bank 3 fails | 12 of 12; the three-bank build and an idle bank 3 fail every traffic run | R19, `make bench-rxdsp4-cross`, `make bench-rxdsp4-idle-bank` |
-| releases 1.0 and 1.1 | byte for byte as in R14 | DEF and GDS md5 unchanged | rebuilt on 44c901b |
+| releases 1.0 and 1.1 | byte for byte as in R14 | DEF and GDS md5 unchanged | rebuilt on 44c901b; CI's fresh clone of d083a10 (R20) |
+| CI | covers the derivative; aims at 30 minutes | every step passes in 24 min 50 s, five lanes | R20 |
 
 Open and known weak for rxdsp4:
 
 - The outline is not yet a goal on die_area_um2 in the locked limits (next review).
 - Global routing's one edge over the held capacity, with the routed repair's updates seeing
   up to eight; the cause is the FFE's update logic, as in release 1.0.
-- The whole release run (`make signoff` over all three designs with `--release`) was not run
-  here; `signoff run signoff/rxdsp4.toml --release` ran alone (run R20).
-- CI took 42 min 43 s from a fresh clone with the four lanes (run R19, measured while a whole
-  sign-off ran beside it), over its 30-minute aim; the derivative's mutant check now has a
-  lane of its own (measured in run R20).
+- The whole release run (`make signoff` over all three designs with `--release`) has not been
+  run, so the sign-off's release bars have not been applied to any design yet; a
+  `--release` run of rxdsp4 alone was stopped after its first checks (run R20).
+- CI takes 24 min 50 s from a fresh clone of d083a10 with an empty HOME, alone on the
+  machine, in five lanes side by side; the last lanes to end are release 1.0's simulations
+  and the derivative's mutant check, both near 25 minutes (run R20). A slower machine would
+  take it past 30 minutes.
 - The depth, code_map, saturation and limits runs freeze the tail and cannot see bank 3; the
   other runs catch an idle bank 3 from symbol 576 on, and the short case's runs with only
   12 to 15 errors.
