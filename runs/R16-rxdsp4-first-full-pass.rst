@@ -48,10 +48,20 @@ Project checks
 --------------
 
 The hand-off views passed their checks (timing models within tolerance of flat timing at all
-three corners, both modes' constraints, the abstract against the layout). The trunk report
-failed on one net, a Metal2 landing at a buffer pin, and the floorplan check was later seen
-to fail this placement, since it now holds the port registers beside their pins (59 of the
-93 registered ports farther than 100 um).
+three corners, both modes' constraints, the abstract against the layout), and the trunk
+report failed on one net, a Metal2 landing at a buffer pin. The other checks ran later on the
+same layout, in the copy of commit 32dfa9d, with the checks as they stood there::
+
+    check_floorplan: PASS
+    check_derates: PASS
+    SRAM CLOCKS PASS: 9 SRAM clock pins at or up to 0.50 ns before the median
+    SCAN PASS: 16 chains, 2606 shifts
+    XCHECK PASS
+
+The SRAM clocks came 161 to 319 ps before the registers' median of 2.418 ns. The floorplan
+check of 32dfa9d had no outline to hold and no item for the port registers. The committed
+check fails this placement, with 59 of the 93 registered ports farther than 100 um from their
+pins (the PCS pin registers 1.6 to 1.7 mm).
 
 Diagnosis and what followed
 ---------------------------
