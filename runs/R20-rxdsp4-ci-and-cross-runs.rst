@@ -69,7 +69,18 @@ The run before, with four lanes (commit b7af76f, the derivative's bench, coverag
 in one lane), took 42 min 43 s while the whole sign-off R19 ran beside it; its derivative
 lane spent 21.6 min to the end of coverage and 20.9 min in mutants.
 
-A release-bar run of rxdsp4 alone (``signoff run signoff/rxdsp4.toml --release``) was started
-beside a second CI run and stopped with it when the session's shell was restarted, after its
-first checks (lock, design, size and structure passed); neither result stands. The machine
-had been loaded to about 27 on 15 cores by the two together.
+Release bars on rxdsp4 (R21)
+----------------------------
+
+A release-bar run of rxdsp4 alone was first started beside a second CI run and stopped with
+it, after its first checks, when the session's shell was restarted; the machine had been
+loaded to about 27 on 15 cores by the two together. It then ran alone on the layout of R19
+(``signoff run signoff/rxdsp4.toml --release``, commit 01a3863, the same layout and
+sources)::
+
+    SIGNOFF PASS rxdsp4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared its 21 figures with those that run R19 wrote and found them within
+bounds, and the lock check compared the locked files. The run took 70 minutes. The release
+bars hold for rxdsp4; ``make signoff`` over all three designs, which passes the same option,
+was not run.

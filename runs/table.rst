@@ -35,4 +35,5 @@ R17B  -           4      slack      -0.099   -0.469    +0.059    4 edges    0   
 R18   8bd1ec5     4      slack      +0.110   0.000     +0.047    1 edge     0     (63%)                       R18-rxdsp4-early-clocks
 R19   44c901b     4      sign-off   +0.153   0.000     +0.049    1 edge     0     2,665,930 (63%)             R19-rxdsp4-whole-signoff
 R20   d083a10     2-4    CI         -        -         -         -          -     -                           R20-rxdsp4-ci-and-cross-runs
+R21   01a3863     4      sign-off   +0.153   0.000     +0.049    1 edge     0     2,665,930 (63%)             R20-rxdsp4-ci-and-cross-runs
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

@@ -81,8 +81,8 @@ Open and known weak for rxdsp4:
 - Global routing's one edge over the held capacity, with the routed repair's updates seeing
   up to eight; the cause is the FFE's update logic, as in release 1.0.
 - The whole release run (`make signoff` over all three designs with `--release`) has not been
-  run, so the sign-off's release bars have not been applied to any design yet; a
-  `--release` run of rxdsp4 alone was stopped after its first checks (run R20).
+  run. The release bars were applied to rxdsp4 alone: `SIGNOFF PASS rxdsp4: 30 passed; not applicable: frozen, rebuilt, levels, faults` (run R21, in the
+  record of R20); releases 1.0 and 1.1 have not been run under them.
 - CI takes 24 min 50 s from a fresh clone of d083a10 with an empty HOME, alone on the
   machine, in five lanes side by side; the last lanes to end are release 1.0's simulations
   and the derivative's mutant check, both near 25 minutes (run R20). A slower machine would
