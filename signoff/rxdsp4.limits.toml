@@ -92,3 +92,9 @@ max = 12.0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0.0
+
+# Outline fixed at the derivative's RTL freeze: the trial's placed area at 60% starting utilization, 1.5:1
+# (2761.29 x 1840.86 um = 5,083,148.3 um2, rounded up to the next square micron)
+[[goal]]
+figure = "die_area_um2"
+max = 5083149.0
