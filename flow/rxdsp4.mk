@@ -12,6 +12,7 @@
 #   make bench-rxdsp4           every bench run on the copy at four banks
 #   make bench-rxdsp4-cross     the four-bank bench on release 1.1's three-bank RTL, which must fail
 #   make bench-rxdsp4-idle-bank the four-bank bench on a variant whose bank 3 is idle, which must fail
+#   make bench-rxdsp4-dfe-clamp-variant  the dfe_clamp run on a variant whose DFE accumulators wrap, which must fail
 
 D4_NAME     = rxdsp4
 D4_BANKS    = 4
@@ -115,10 +116,12 @@ equiv-final-rxdsp4: rxdsp4-final
 D4_BENCH_RTL    = $(addprefix $(D4_SRC)/,$(BENCH_RTL))
 D4_TB           = $(D4_SRC)/tests/tb/cfg_master.sv $(D4_SRC)/tests/tb/tb_rxdsp.sv
 D4_CASES        = $(D4_SRC)/tests/cases
-D4_BENCH_RUNS  ?= $(ECO_BENCH_RUNS)
+# The dfe_clamp run goes in the entry of tone, saturation and limits, as in derivative/rxdsp4.json
+D4_BENCH_RUNS  ?= $(patsubst tone%limits,tone%limits$(D4_COMMA)dfe_clamp,$(ECO_BENCH_RUNS))
+D4_COMMA        = ,
 D4_BENCH_TARGET ?= bench
 
-.PHONY: bench-rxdsp4 bench-rxdsp4-cross bench-rxdsp4-cross-id bench-rxdsp4-idle-bank
+.PHONY: bench-rxdsp4 bench-rxdsp4-cross bench-rxdsp4-cross-id bench-rxdsp4-idle-bank bench-rxdsp4-dfe-clamp-variant
 
 bench-rxdsp4: rxdsp4-src
 	@$(MAKE) --no-print-directory $(D4_BENCH_TARGET) BENCH_RTL="$(D4_BENCH_RTL)" BENCH_TB="$(D4_TB)" \
@@ -169,6 +172,31 @@ ECO_CROSS4_EXPECT ?= afe_slicer_error
 bench-rxdsp4-idle-bank: ECO_CROSS_DIR = $(D4_IDLE_DIR)/cross
 bench-rxdsp4-idle-bank: rxdsp4-src $(D4_IDLE_SRC)/patched.stamp
 	$(call eco_cross,4)
+
+# Cross run 5: the dfe_clamp run on a test-only variant whose DFE accumulators wrap around past their limits
+# (derivative/variants/dfe_no_clamp.patch, which the copy never takes). Tap 5 wraps to the far limit on its
+# first update past the top, and the next pulse's error shows it: 127 where the run holds it near 60.
+# Pointing the run at the copy itself (ECO_CROSS5_RTL='$$(D4_BENCH_RTL)') must make the target fail.
+D4_NO_CLAMP_DIR   = $(D4_DIR)/bench_dfe_no_clamp
+D4_NO_CLAMP_SRC   = $(D4_NO_CLAMP_DIR)/src
+D4_NO_CLAMP_PATCH = derivative/variants/dfe_no_clamp.patch
+
+$(D4_NO_CLAMP_SRC)/patched.stamp: $(D4_SRC)/patched.stamp $(D4_NO_CLAMP_PATCH)
+	rm -rf $(D4_NO_CLAMP_SRC)
+	mkdir -p $(D4_NO_CLAMP_SRC)
+	cp -r $(D4_SRC)/rtl $(D4_NO_CLAMP_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(D4_NO_CLAMP_SRC) < $(D4_NO_CLAMP_PATCH)
+	touch $@
+
+ECO_CROSS5_RTL    ?= $(addprefix $(D4_NO_CLAMP_SRC)/,$(BENCH_RTL))
+ECO_CROSS5_TB     ?= $(D4_TB)
+ECO_CROSS5_ARGS   ?= +cases=$(D4_CASES)
+ECO_CROSS5_RUNS   ?= dfe_clamp
+ECO_CROSS5_EXPECT ?= afe_slicer_error 127, expected
+
+bench-rxdsp4-dfe-clamp-variant: ECO_CROSS_DIR = $(D4_NO_CLAMP_DIR)/cross
+bench-rxdsp4-dfe-clamp-variant: rxdsp4-src $(D4_NO_CLAMP_SRC)/patched.stamp
+	$(call eco_cross,5)
 
 .PHONY: report-bank-paths-rxdsp4
 report-bank-paths-rxdsp4: $(D4_SRC)/patched.stamp
