@@ -236,7 +236,8 @@ equiv-final: equiv-stitched $(PNR_DIR)/6_final.v
 # The lanes share no files once both patched copies exist, so they run side by side, each in its own order.
 # Each lane's log is printed when every lane has ended.
 CI_SIM       = check-model check-cases bench signoff-ci
-CI_SIM_D4    = bench-rxdsp4-cross bench-rxdsp4-idle-bank bench-rxdsp4-dfe-clamp-variant signoff-ci-bench-rxdsp4
+CI_SIM_D4    = bench-rxdsp4-cross bench-rxdsp4-idle-bank bench-rxdsp4-dfe-clamp-variant model-check-dfe-clamp-rxdsp4-bad \
+               signoff-ci-bench-rxdsp4
 CI_MUTANTS_D4 = signoff-ci-mutants-rxdsp4
 CI_LAYOUT    = final check-floorplan signoff-early signoff-layout equiv-final eco equiv-eco
 CI_LAYOUT_D4 = rxdsp4-final check-floorplan-rxdsp4 signoff-early-rxdsp4 signoff-layout-rxdsp4 equiv-final-rxdsp4

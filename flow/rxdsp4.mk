@@ -13,6 +13,7 @@
 #   make bench-rxdsp4-cross     the four-bank bench on release 1.1's three-bank RTL, which must fail
 #   make bench-rxdsp4-idle-bank the four-bank bench on a variant whose bank 3 is idle, which must fail
 #   make bench-rxdsp4-dfe-clamp-variant  the dfe_clamp run on a variant whose DFE accumulators wrap, which must fail
+#   make model-check-dfe-clamp-rxdsp4    the dfe_clamp run's cases through the reference model
 
 D4_NAME     = rxdsp4
 D4_BANKS    = 4
@@ -197,6 +198,48 @@ ECO_CROSS5_EXPECT ?= afe_slicer_error 127, expected
 bench-rxdsp4-dfe-clamp-variant: ECO_CROSS_DIR = $(D4_NO_CLAMP_DIR)/cross
 bench-rxdsp4-dfe-clamp-variant: rxdsp4-src $(D4_NO_CLAMP_SRC)/patched.stamp
 	$(call eco_cross,5)
+
+# The dfe_clamp run's two cases through the reference model. The run builds them with the bench's own reference;
+# a check-only copy of the bench (derivative/checks/tb_dump_cases.patch, which the derivative's copy never takes)
+# writes them in the vector files' format, and derivative/dfe_clamp_model.py runs the derivative's model on
+# their samples, symbols and register writes and compares every decision, error, gain and readback word, and
+# requires the model's tap to sit at its limit. The -bad target changes one slicer error in the high case's
+# stim file and must see the comparison fail.
+D4_MODEL_CHECK_DIR   = $(D4_DIR)/dfe_clamp_model
+D4_MODEL_CHECK_SRC   = $(D4_MODEL_CHECK_DIR)/src
+D4_MODEL_CHECK_PATCH = derivative/checks/tb_dump_cases.patch
+D4_MODEL_CHECK_CASES = dfe_clamp_high dfe_clamp_low
+D4_MODEL_CHECK = python3 derivative/dfe_clamp_model.py --model $(D4_SRC)/model --tail-banks $(D4_BANKS)
+# The symbol whose slicer error the -bad target changes: a pulse of the high case with tap 5 at its limit
+D4_MODEL_CHECK_BAD_SYMBOL = 4940
+
+$(D4_MODEL_CHECK_SRC)/patched.stamp: $(D4_SRC)/patched.stamp $(D4_MODEL_CHECK_PATCH)
+	rm -rf $(D4_MODEL_CHECK_SRC)
+	mkdir -p $(D4_MODEL_CHECK_SRC)
+	cp -r $(D4_SRC)/tests $(D4_MODEL_CHECK_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(D4_MODEL_CHECK_SRC) < $(D4_MODEL_CHECK_PATCH)
+	touch $@
+
+.PHONY: model-check-dfe-clamp-rxdsp4 model-check-dfe-clamp-rxdsp4-bad
+
+model-check-dfe-clamp-rxdsp4: rxdsp4-src $(D4_MODEL_CHECK_SRC)/patched.stamp
+	rm -rf $(D4_MODEL_CHECK_DIR)/cases && mkdir -p $(D4_MODEL_CHECK_DIR)/cases
+	@$(MAKE) --no-print-directory bench BENCH_RTL="$(D4_BENCH_RTL)" BENCH_DIR=$(D4_MODEL_CHECK_DIR)/bench \
+	  BENCH_TB="$(D4_MODEL_CHECK_SRC)/tests/tb/cfg_master.sv $(D4_MODEL_CHECK_SRC)/tests/tb/tb_rxdsp.sv" \
+	  BENCH_PLUSARGS="+cases=$(D4_CASES) +dump_cases=$(D4_MODEL_CHECK_DIR)/cases" BENCH_RUNS=dfe_clamp
+	$(D4_MODEL_CHECK) --cases $(D4_MODEL_CHECK_DIR)/cases $(D4_MODEL_CHECK_CASES)
+
+model-check-dfe-clamp-rxdsp4-bad: model-check-dfe-clamp-rxdsp4
+	rm -rf $(D4_MODEL_CHECK_DIR)/bad && cp -r $(D4_MODEL_CHECK_DIR)/cases $(D4_MODEL_CHECK_DIR)/bad
+	python3 -c "import sys; p, n = sys.argv[1], int(sys.argv[2]); w = open(p).read().split(); \
+	  w[n] = '%08x' % (int(w[n], 16) ^ (1 << 10)); open(p, 'w').write('\n'.join(w) + '\n')" \
+	  $(D4_MODEL_CHECK_DIR)/bad/dfe_clamp_high.stim.hex $(D4_MODEL_CHECK_BAD_SYMBOL)
+	@if $(D4_MODEL_CHECK) --cases $(D4_MODEL_CHECK_DIR)/bad dfe_clamp_high > $(D4_MODEL_CHECK_DIR)/bad.log 2>&1; then \
+	  cat $(D4_MODEL_CHECK_DIR)/bad.log; echo "model check on a changed case: FAIL, it passed"; exit 1; fi; \
+	cat $(D4_MODEL_CHECK_DIR)/bad.log; \
+	grep -q "symbol $(D4_MODEL_CHECK_BAD_SYMBOL): slicer error" $(D4_MODEL_CHECK_DIR)/bad.log || \
+	  { echo "model check on a changed case: FAIL, not the changed symbol"; exit 1; }; \
+	echo "model check on a changed case: pass, it fails at symbol $(D4_MODEL_CHECK_BAD_SYMBOL)"
 
 .PHONY: report-bank-paths-rxdsp4
 report-bank-paths-rxdsp4: $(D4_SRC)/patched.stamp
