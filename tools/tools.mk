@@ -20,3 +20,6 @@ SIM = poppy sim --threads $(TOOL_THREADS)
 
 # Equivalence
 EQUIV = eqcheck
+
+# Equivalence proofs of the derivative's mutant survivors
+include tools/mutant_proofs.mk
