@@ -376,6 +376,60 @@ taps 416 to 543, the ID and the SRAM clear through the RTL and found them sound.
      - Run R15 is recorded; the interface gives nine SRAMs at four banks.
      - runs/R15-rxdsp4-trial.rst
 
+Review of the four-bank derivative at commit af83ffc
+----------------------------------------------------
+
+A third review of the derivative was made from what had landed at commit af83ffc (the README,
+run records R15 to R21, the derivative's flow settings, patches and design description, the
+``signoff`` make target and the layout pictures), with no flow run. It found the derivative as
+planned and gave H-8 to H-12, the open items of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H-8. The derivative's outline was fixed in the flow and held by the floorplan check,
+       but the sign-off compared no outline goal, so a floorplan change that grew the die
+       would still pass.
+     - medium
+     - The locked limits of rxdsp4 carry the outline as a goal on die_area_um2 (at most
+       5,083,149 um2); the project's copy is ``signoff/rxdsp4.limits.toml`` and every
+       configuration's lock check compares it.
+     - rxdsp4's lock and goal checks in run R25 (whole sign-off); the 2.0 release run
+       (planned)
+   * - H-9. No run had applied the release bars to releases 1.0 and 1.1, and ``make signoff``
+       over three designs had never run end to end.
+     - medium
+     - The 2.0 release run: ``make signoff`` from a fresh clone of the release commit with the
+       locked limits beside it.
+     - the 2.0 release run (planned; not yet run)
+   * - H-10. Global routing of rxdsp4 ends with one gcell edge one track over the capacity held
+       back, where 166 cells and 33 tap registers of the FFE's update logic stand in a 90 um
+       square; the local fix had never been tried.
+     - low
+     - One attempt, a density limit of 60% over that square during global placement, judged at
+       global routing over three placer draws. It moved the tightest spot instead of clearing
+       it (26 edges at the flow's draw against 1), so the flow stays as it was.
+     - runs/R22-rxdsp4-density-limit.rst (maps before and after)
+   * - H-11. Five mutant survivors are argued equivalent, not proved, at three and four banks.
+     - low
+     - Each survivor's unit is compared with the mutated unit by the equivalence checker from
+       the dsp reset (``make proofs-rxdsp4-mutants``); a survivor whose proof ends
+       undecided or refuted at the unit stays listed as argued.
+     - runs/R23-rxdsp4-mutant-proofs.rst
+   * - H-12. The DFE accumulator's saturation is never reached by any run, so a wrong clamp
+       there is untested.
+     - low
+     - A directed run at four banks, ``+test=dfe_clamp``, drives tap 5 into both limits and
+       holds it there, against the bench's reference and, for its two cases, the reference
+       model; a copy whose accumulators wrap fails it.
+     - ``+test=dfe_clamp`` at four banks, ``make model-check-dfe-clamp-rxdsp4``, ``make
+       bench-rxdsp4-dfe-clamp-variant`` (run R24)
+
 The first review left some detail to the design, which the specification and the interface
 document now settle: operand widths, the register map, the AGC loop, the reset lengths and
 the strap pitch of the power grid.

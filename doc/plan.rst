@@ -1094,3 +1094,19 @@ loads the case files must fail on it. ``make bench-rxdsp4-cross`` runs the four-
 on release 1.1's three-bank RTL, where every such run stops on the size of the coefficient
 file and the code_map run on the ID. The depth, code_map, saturation and limits runs build
 their own vectors with the tail frozen, so they cannot tell three banks from four.
+
+The derivative's bench adds one run, ``+test=dfe_clamp``, in the entry of tone, saturation and
+limits. The DFE accumulators saturate at 2^31 - 1 and -2^31, and no other run reaches those
+limits: a tap settles 128 short of the slicer input that it cancels, and the FFE output stops
+at 32767. The run first teaches the FFE a gain of about 11.6 on three taps and the head a
+response of about 5,800 to each symbol of a five-symbol pattern, then lets the DFE alone
+adapt on the matched pattern. Tap 5 then sees the only non-zero decision and climbs into its
+high limit, and in a second pass after a dsp reset, with the pattern's sign alternating, into
+its low limit. It is held there for 100 updates with the pulse's slicer input 60 past the
+decision level, so that the slicer error shows whether the coefficient is exactly 32767 or
+-32768. The bench compares every decision, error and gain with its reference and reads tap 5
+back halfway up, at the limit and after the run. ``make model-check-dfe-clamp-rxdsp4`` runs the
+two cases through the reference model, which agrees in every decision, error, gain and
+readback word, and ``make bench-rxdsp4-dfe-clamp-variant`` must see the run fail on a
+test-only copy whose accumulators wrap around. The run record R24 gives the stages and
+figures.
