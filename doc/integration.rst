@@ -258,14 +258,38 @@ pcs_rx_valid         2.190 / 0.854          2.190 / 0.854          2.847 / 0.322
 ``make views-eco`` writes release 1.1's views into ``build/eco1/views`` beside release 1.0's
 and runs the same view checks on them.
 
-Derivative rxdsp4 (release 2.0, in work)
-=========================================
+Derivative rxdsp4 (release 2.0)
+===============================
 
-The derivative at four tail banks is a different block for the top: a larger die, its own
-pins and its own clock latency. Its ports, port names, budgets, clocks, resets, register map
-(up to tail tap 543) and release 1.1's code map are the same, and its ID reads 0x5244_0402.
-The figures below come from its whole sign-off, run R19 (layout of commit 44c901b), and from
-its routed DEF. Release 2.0 is not declared yet, so they may still move.
+Release 2.0 is the derivative at four tail banks, ``rxdsp4``: the same function as release
+1.1 with a longer echo span, delivered as a block of its own. The top takes it in place of
+release 1.1. Its ports, port names, widths, budgets, clocks, resets, register map and code
+map are those of release 1.1, and so are its latency (11 dsp_clk cycles from strobe to
+decision, fixed) and throughput (one symbol every second cycle). What the top has to change
+is listed below; the figures come from its whole sign-offs, runs R19 and R25 (the same
+layout, of commit 44c901b, routed DEF md5 270aca65919c), and from its routed DEF.
+
+==================================== ============================ ============================
+Figure                               release 1.1                  release 2.0 (rxdsp4)
+==================================== ============================ ============================
+ID register                          0x5244_0302                  0x5244_0402
+echo span                            taps 0-415 (416)             taps 0-543 (544)
+die size                             2483.46 x 1655.64 um         2761.29 x 1840.86 um
+SRAM macros                          7                            9
+cell count after synthesis           110,544                      133,881
+pins                                 see Ports and budgets        see the table below
+power at the workload, typical       43.2 mW                      45.36 mW
+static drop, VDD and VSS             2.62 mV and 2.12 mV          2.03 mV and 1.46 mV
+dsp_clk insertion delay, slow        1.992 ns                     2.083 ns
+scan chains                          16 of 1,020 or 1,021 flops   16 of 1,269 or 1,270 flops
+latency, throughput                  11 cycles, 2 cycles/symbol   unchanged
+ports, budgets, register map         -                            unchanged
+==================================== ============================ ============================
+
+The register map reaches tail tap 543 (readback addresses as the interface document gives
+them), and software tells the releases apart by the bank and revision bytes of the ID
+together. The power grid keeps release 1.0's TopMetal2 straps (5 um, 100 um pitch per net),
+which the top connects at both ends as before; the straps are longer with the die.
 
 =================================== ====== ====== ======== ===================================
 Pins (rxdsp4)                       Count  Edge   Layer    Position (um from the die's origin)
@@ -299,7 +323,7 @@ dsp_clk port skew         0.148 ns            0.085 ns            0.056 ns
 Figure                            Value (rxdsp4, run R19)
 ================================= ==================================================
 die size                          2761.29 x 1840.86 um, fixed in ``flow/rxdsp4.tcl``
-cell count                        133,880 after synthesis
+cell count                        133,881 after synthesis
 SRAM macros                       9
 power at the workload             45.36 mW at the typical corner
 static drop, VDD and VSS          2.03 mV (0.169%) and 1.46 mV (0.122%)
@@ -307,9 +331,11 @@ SRAM clocks                       217 to 358 ps before the registers' median
 scan chain lengths                16 chains of 1,269 or 1,270 flops
 ================================= ==================================================
 
-The power grid keeps release 1.0's straps, which the top connects at both ends as before.
-``make rxdsp4`` writes the derivative's views into ``build/rxdsp4/views`` and runs the view
-checks on them, which pass on this layout; the views are not a hand-off until release 2.0.
+``make rxdsp4`` writes the derivative's hand-off views into ``build/rxdsp4/views`` from the
+final layout, as for release 1.0 (GDS, abstract, a timing model and parasitics for each
+corner, netlist, both modes' constraints and the clock trunk report), and runs the view
+checks on them, which pass on the layout of R19 and R25 (run again in R25). The caveats
+below hold for these views too.
 
 What was not checked
 ====================

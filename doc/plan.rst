@@ -1108,5 +1108,7 @@ decision level, so that the slicer error shows whether the coefficient is exactl
 back halfway up, at the limit and after the run. ``make model-check-dfe-clamp-rxdsp4`` runs the
 two cases through the reference model, which agrees in every decision, error, gain and
 readback word, and ``make bench-rxdsp4-dfe-clamp-variant`` must see the run fail on a
-test-only copy whose accumulators wrap around. The run record R24 gives the stages and
-figures.
+test-only copy whose accumulators wrap around. The run sits in a process of its own in the
+bench, so that the simulation model that the sign-off compiles keeps it apart from the main
+test sequence, whose one generated function already takes the compiler most of CI's time. The
+run record R24 gives the stages and figures.

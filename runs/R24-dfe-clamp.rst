@@ -136,8 +136,12 @@ run called the traffic tasks three times in each of two constant passes, and tha
 grew from 244,192 to 293,974 lines; the whole sign-off R25 then spent about 50 minutes in each
 single-threaded compile of it. Commit c79b2ec calls each task from one place, in loops over
 the passes and the stretches of traffic whose bounds are variables, and gives the builder's
-loops variable bounds too: 270,564 lines. The stimulus, the checks and every figure above are
-unchanged (the bench, the wrapping variant and the model check were run again on it).
+loops variable bounds too: 270,564 lines. CI's compiles of that function still ran for 28
+minutes without ending (R26), where R20's whole derivative lanes took 25. Commit 6a958d9 runs
+dfe_clamp in a process of its own, which the generator writes as a function of its own
+(25,523 lines): the main process's function is back to 244,222 lines, against 244,192 without
+the run. The stimulus, the checks and every figure above are unchanged (the bench, the
+wrapping variant and the model check were run again on each of the two commits).
 
 Left unchecked
 --------------

@@ -5,7 +5,8 @@ One line for each run that decided something. WNS and TNS are setup at the slow 
 dsp_clk, hold at the fast corner; "-" where the stage did not give the figure. The R09 trials
 are layouts built outside the repository's history, timed by the sign-off's slack check
 alone; their record describes each. From R15 on, rows at four banks are the derivative rxdsp4;
-R15 and R17A give the layout's own timing, the others the sign-off's.
+R15, R17A and R22 give the layout's own timing (R22 after the repair on global routes, with
+the density limit at the flow's placer draw), the others the sign-off's.
 
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================
 run   commit      banks  stage      WNS ns   TNS ns    hold ns   overflow   DRC   area um2 (utilization)      record
@@ -36,4 +37,9 @@ R18   8bd1ec5     4      slack      +0.110   0.000     +0.047    1 edge     0   
 R19   44c901b     4      sign-off   +0.153   0.000     +0.049    1 edge     0     2,665,930 (63%)             R19-rxdsp4-whole-signoff
 R20   d083a10     2-4    CI         -        -         -         -          -     -                           R20-rxdsp4-ci-and-cross-runs
 R21   01a3863     4      sign-off   +0.153   0.000     +0.049    1 edge     0     2,665,930 (63%)             R20-rxdsp4-ci-and-cross-runs
+R22   -           4      global rt  +0.235   0.000     +0.069    26 edges   -     (63%)                       R22-rxdsp4-density-limit
+R23   1a7845f     4      proofs     -        -         -         -          -     -                           R23-rxdsp4-mutant-proofs
+R24   066982d     4      bench      -        -         -         -          -     -                           R24-dfe-clamp
+R25   a68f4a6     4      sign-off   +0.153   0.000     +0.049    1 edge     0     2,665,930 (63%)             R25-rxdsp4-whole-signoff
+R25b  c79b2ec     4      sign-off   -        -         -         -          -     (stopped, no verdict)       R25-rxdsp4-whole-signoff
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================
