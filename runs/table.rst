@@ -42,4 +42,5 @@ R23   1a7845f     4      proofs     -        -         -         -          -   
 R24   066982d     4      bench      -        -         -         -          -     -                           R24-dfe-clamp
 R25   a68f4a6     4      sign-off   +0.153   0.000     +0.049    1 edge     0     2,665,930 (63%)             R25-rxdsp4-whole-signoff
 R25b  c79b2ec     4      sign-off   -        -         -         -          -     (stopped, no verdict)       R25-rxdsp4-whole-signoff
+R26   6a958d9     2-4    CI         -        -         -         -          -     48 min 30 s                 R26-rxdsp4-ci
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

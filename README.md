@@ -22,77 +22,111 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 |---|---|---|---|
 | 1.0 | f40267d | R11 (whole sign-off, SIGNOFF PASS), R12 (release run from a clean clone) | first release |
 | 1.1 | ee9de01 | R13 (ECO and its whole sign-off, SIGNOFF PASS), R14 (release run from a fresh clone with the locked limits beside it, SIGNOFF PASS for 1.0 and 1.1) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
-| 2.0 (in work) | - | R15 to R19 (derivative rxdsp4, SIGNOFF PASS in R19) | four tail banks (544 echo taps, nine SRAMs), ID 0x5244_0402, its own outline and layout; not declared |
+| 2.0 (not declared) | - | R15 to R19 (derivative rxdsp4, SIGNOFF PASS in R19), R22 to R26 (the open items of 2.0); the release run is still to come | four tail banks (544 echo taps, nine SRAMs), ID 0x5244_0402, its own outline and layout |
 
-## Derivative rxdsp4 (release 2.0, in work)
+## Release 2.0: the derivative rxdsp4 (release run still open)
 
-The derivative is the block at TAIL_BANKS = 4, the size that the requirements plan: 544 echo
-taps and nine SRAMs, with release 1.1's function (ID 0x5244_0402). make writes its sources as
-a copy (`make rxdsp4-src`: release 1.0's RTL, release 1.1's patches, then the patches in
-`derivative/`, whose only RTL change sets the default of TAIL_BANKS to 4) and builds it in
-`build/rxdsp4` with the settings of `flow/rxdsp4.tcl` over the block's (`make rxdsp4`). Its
-sign-off configuration is `signoff/rxdsp4.toml` with the locked `signoff/rxdsp4.limits.toml`.
-Releases 1.0 and 1.1 are unchanged and still build byte for byte (routed DEF and GDS md5
-a8aebf9e and a0c1c4c6 for 1.0, 6c9128ef and 8c92051a for 1.1, as in R14, rebuilt on 44c901b).
-The plan's section "Derivative at four tail banks" describes it.
+Release 2.0 is the derivative rxdsp4, the block at TAIL_BANKS = 4, the size that the
+requirements plan: 544 echo taps and nine SRAMs, with release 1.1's function (ID
+0x5244_0402). It is not declared yet: its release run (`make signoff` over all three designs
+from a fresh clone of the release commit, with the release bars) has not been made. What is
+closed and what stays open is listed below, each with its run.
+
+**Release note, 2.0 (draft until the release run).**
+
+- *Contents.* The derivative's patches in `derivative/` (the RTL change sets the default of
+  TAIL_BANKS to 4; the rest are testbench patches), its flow settings `flow/rxdsp4.tcl` and
+  make rules `flow/rxdsp4.mk`, its design description `derivative/rxdsp4.json`, its sign-off
+  configuration `signoff/rxdsp4.toml` with the locked `signoff/rxdsp4.limits.toml` (which
+  carries the outline as a goal on die_area_um2), and its checks: the bench at four banks
+  with the dfe_clamp run, the cross runs on the three-bank RTL, an idle bank 3 and DFE
+  accumulators that wrap, the dfe_clamp cases through the reference model, the mutant proofs,
+  the floorplan, derate, trunk, SRAM clock, scan shift, four-state and view checks, and the
+  two-step equivalence proof of the routed netlist.
+- *Configuration.* make writes the sources as a copy (`make rxdsp4-src`: release 1.0's RTL,
+  release 1.1's patches, then `derivative/*.patch` in name order) and builds it in
+  `build/rxdsp4` (`make rxdsp4`), with the views in `build/rxdsp4/views`. Outline 2761.29 x
+  1840.86 um, fixed at RTL freeze (commit 32dfa9d) and held by the floorplan check and the
+  locked goal. Releases 1.0 and 1.1 are unchanged and build byte for byte (routed DEF and GDS
+  md5 a8aebf9e and a0c1c4c6 for 1.0, 6c9128ef and 8c92051a for 1.1, as in R14).
+- *For the PHY top.* Ports, port names, budgets, clocks, resets, register map, code map,
+  latency (11 cycles) and throughput (2 cycles per symbol) are those of release 1.1; outline,
+  pins, macros, power and IR, ID and echo span differ, as `doc/integration.rst` lists.
+- *Known limits.* Listed under "Open and known weak for rxdsp4" below.
 
 **RTL freeze.** The derivative's RTL froze after its first full pass (run R16) at commit
 32dfa9d, where `derivative/tail_banks_4.patch` came in; the placed timing of R15 needed no
 pipeline change. Later changes to the derivative's patches are the testbench patches
-(`derivative/tb_*.patch`), each for a failing run or a mutant survivor.
+(`derivative/tb_*.patch`), each for a failing run, a mutant survivor or a review item.
 
 **Outline.** 2761.29 x 1840.86 um (5,083,148 um2), from the trial's placed area of
 2,987,138 um2 at 60%, 1.5:1, by release 1.0's rule (run R15, `scripts/die_outline.py`), fixed
-in `flow/rxdsp4.tcl` at commit 8bd1ec5 and held by `make check-floorplan-rxdsp4`. The locked
-limits of rxdsp4 do not carry it as a goal yet; that comes with the next review.
+in `flow/rxdsp4.tcl` at commit 8bd1ec5, held by `make check-floorplan-rxdsp4` and, since
+commit 92cd029, by the goal die_area_um2 <= 5,083,149 um2 in the locked limits of rxdsp4.
 
-**rxdsp4, SIGNOFF PASS (run R19, layout of commit 44c901b).** The whole sign-off in both
-modes with the locked limits beside the project gave `SIGNOFF PASS rxdsp4: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`, and `--record` wrote its figures to
-`runs/signoff.csv`. Every project check passed on that layout. Release 2.0 is not declared:
-its outline goal in the locked limits, its hand-off and its release run come with a later
-issue.
+**rxdsp4, SIGNOFF PASS (run R25, sources of commit a68f4a6, layout of commit 44c901b
+rebuilt byte for byte).** The whole sign-off in both modes with the locked limits beside the
+project gave `SIGNOFF PASS rxdsp4: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, with the outline goal compared, and `--record` wrote the same 19 figures as R19 to
+`runs/signoff.csv`. The layout is that of R19 (routed DEF md5 270aca65919c); the bench gained
+the dfe_clamp run. Every project check passed on that layout (R25).
 
 | target (rxdsp4) | specification | measured | run |
 |---|---|---|---|
-| throughput, latency | 2 cycles per symbol; at most 12 cycles, fixed | 2.0; 11 cycles, min = max | R19 |
-| size | about 108,000 cells (the locked bar reads 216,000 and allows 1.5 times it) | 133,880 after synthesis (131,100 without buffers and ties), 20,318 registers | R15, R19 |
-| setup, slow corner, aging derates | WNS >= 0 | +0.153 ns (func), +4.96 ns (shift) | R19 |
-| hold, all corners | >= 0 | +0.049 ns (fast, func), +0.060 ns (fast, shift) | R19 |
-| outline | placed area at 60%, 1.5:1, fixed at RTL freeze | 2761.29 x 1840.86 um, held by the floorplan check; no goal in the locked limits yet | R15, R19 |
-| floorplan | bank 3 north-east, A3/A2 wall at the center line, PCS pins in bank 2's band | as planned; port registers within 100 um of their pins | R19 (`make check-floorplan-rxdsp4`) |
+| throughput, latency | 2 cycles per symbol; at most 12 cycles, fixed | 2.0; 11 cycles, min = max | R25 |
+| size | about 108,000 cells (the locked bar reads 216,000 and allows 1.5 times it) | 133,881 after synthesis (131,098 without buffers and ties, the sign-off's count), 20,318 registers | R15, R25 |
+| setup, slow corner, aging derates | WNS >= 0 | +0.153 ns (func), +4.96 ns (shift) | R25 |
+| hold, all corners | >= 0 | +0.049 ns (fast, func), +0.060 ns (fast, shift) | R25 |
+| outline | placed area at 60%, 1.5:1, fixed at RTL freeze | 2761.29 x 1840.86 um; floorplan check and the locked goal on die_area_um2 pass | R15, R25 |
+| floorplan | bank 3 north-east, A3/A2 wall at the center line, PCS pins in bank 2's band | as planned; port registers within 100 um of their pins | R25 (`make check-floorplan-rxdsp4`) |
 | new four-bank paths | met at placement within about 5% of the period | bank 3 into bank 1 +0.461 ns, PCS in +1.746 ns, out +0.913 ns at placement | R15 |
-| scan | 16 balanced chains | 1,269 or 1,270 flops; every chain shifts | R19 |
-| clock trunk, leaves | Metal4/Metal5 at double width; Metal2/Metal3 | trunk report clean (1,374 trunk, 4,817 leaf nets) | R19 |
-| SRAM clocks | on time or early at all nine | 217 to 358 ps before the registers' median | R19 |
-| global routing | no edge over its tracks or the held capacity | none over its tracks; 1 edge one track over the held capacity (FFE update logic, cause in R19) | R19 |
-| detailed routing, DRC, LVS, antennas | clean | clean | R19 |
-| static IR drop | 2% per rail | 0.169% VDD, 0.122% VSS; grid derived again for four banks in the plan | R19 |
-| power, workload | reported | 45.36 mW at the typical corner | R19 |
-| equivalence | routed netlist equal to the derivative's RTL | proved in two steps (`make equiv-final-rxdsp4`, in CI); the sign-off's rtl and equiv checks pass | R19 |
-| coverage, mutants | 90%; the sign-off's bars | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 | R19 |
-| bench at four banks | every run passes; a missing or idle bank 3 fails | 12 of 12; the three-bank build and an idle bank 3 fail every traffic run | R19, `make bench-rxdsp4-cross`, `make bench-rxdsp4-idle-bank` |
-| releases 1.0 and 1.1 | byte for byte as in R14 | DEF and GDS md5 unchanged | rebuilt on 44c901b; CI's fresh clone of d083a10 (R20) |
-| CI | covers the derivative; aims at 30 minutes | every step passes in 24 min 50 s, five lanes | R20 |
+| scan | 16 balanced chains | 1,269 or 1,270 flops; every chain shifts | R25 |
+| clock trunk, leaves | Metal4/Metal5 at double width; Metal2/Metal3 | trunk report clean (1,374 trunk, 4,817 leaf nets) | R25 |
+| SRAM clocks | on time or early at all nine | 217 to 358 ps before the registers' median | R25 |
+| global routing | no edge over its tracks or the held capacity | none over its tracks; 1 edge one track over the held capacity (FFE update logic); a local density limit did not clear it (R22) | R19, R22 |
+| detailed routing, DRC, LVS, antennas | clean | clean | R25 |
+| static IR drop | 2% per rail | 0.169% VDD, 0.122% VSS; grid derived again for four banks in the plan | R25 |
+| power, workload | reported | 45.36 mW at the typical corner | R25 |
+| equivalence | routed netlist equal to the derivative's RTL | proved in two steps (`make equiv-final-rxdsp4`, in CI); the sign-off's rtl and equiv checks pass | R25 |
+| coverage, mutants | 90%; the sign-off's bars | 100% lines (1,275), 100% branches (495); 28 of 30, 17 of 20 | R25 |
+| mutant survivors | proved or killed (review H-11) | 94 proved on its unit from the dsp reset; 14 differs at its unit only by an update with a step of 0; 27, 93 and 104 undecided after two or three attempts; the four stay argued equivalent | R23 |
+| DFE saturation | reached and compared (review H-12) | tap 5 held at both limits by `+test=dfe_clamp`; the reference model agrees on both cases; a wrapping copy fails | R24 |
+| bench at four banks | every run passes; a missing or idle bank 3 fails | 12 of 12 entries; the three-bank build, an idle bank 3 and wrapping DFE accumulators fail | R25, `make bench-rxdsp4-cross`, `make bench-rxdsp4-idle-bank`, `make bench-rxdsp4-dfe-clamp-variant` |
+| releases 1.0 and 1.1 | byte for byte as in R14 | routed DEF and GDS md5 unchanged | R25 (built in an empty build folder), R26 |
+| CI | covers the derivative; aims at 30 minutes | every step passes; 48 min 30 s from a fresh clone of 6a958d9 with an empty HOME, alone: aim missed (R20: 24 min 50 s) | R26 |
 
 Open and known weak for rxdsp4:
 
-- The outline is not yet a goal on die_area_um2 in the locked limits (next review).
+- The release run of 2.0 (`make signoff` over all three designs from a fresh clone, with the
+  release bars) has not been made, so 2.0 is not declared. The release bars were applied to
+  rxdsp4 alone in R21; no recorded run has applied them to releases 1.0 and 1.1.
 - Global routing's one edge over the held capacity, with the routed repair's updates seeing
-  up to eight; the cause is the FFE's update logic, as in release 1.0.
-- The whole release run (`make signoff` over all three designs with `--release`) has not been
-  run. The release bars were applied to rxdsp4 alone: `SIGNOFF PASS rxdsp4: 30 passed; not applicable: frozen, rebuilt, levels, faults` (run R21, in the
-  record of R20); releases 1.0 and 1.1 have not been run under them.
-- CI takes 24 min 50 s from a fresh clone of d083a10 with an empty HOME, alone on the
-  machine, in five lanes side by side; the last lanes to end are release 1.0's simulations
-  and the derivative's mutant check, both near 25 minutes (run R20). A slower machine would
-  take it past 30 minutes.
-- The depth, code_map, saturation and limits runs freeze the tail and cannot see bank 3; the
-  other runs catch an idle bank 3 from symbol 576 on, and the short case's runs with only
-  12 to 15 errors.
-- The five mutant survivors of release 1.0 stand at four banks too, argued equivalent and not
-  proved (R10).
-- The DFE accumulator's saturation (dfe.sv lines 218 to 221) is never reached by the bench.
+  up to seven; the cause is the FFE's update logic, as in release 1.0. The one attempt at it
+  (a local density limit of 60% over that logic, R22) moved the tightest spot and was not
+  kept. Detailed routing is clean.
+- Four mutant survivors (14, 27, 93, 104) stay argued equivalent (R10's arguments, R23): the
+  equivalence checker left 27, 93 and 104 undecided after a search of up to 1,700 s, and
+  refuted 14 at its unit, where the difference is an update with a step of 0 that no output
+  shows. Only 94 is proved. The proofs (`make proofs-rxdsp4-mutants`, about 35 minutes) are
+  not in CI or `make signoff`.
+- The whole sign-off of the derivative's final bench has not run. The bench's test sequence
+  is one function of the simulation model that the sign-off compiles single-threaded, and the
+  dfe_clamp run as first written made it 20% larger: the whole sign-off R25 (SIGNOFF PASS)
+  took 177 minutes against R19's 71. Commit 6a958d9 runs dfe_clamp in a process of its own,
+  which brings that function back to its former size (R24); R25b, on an interim commit, was
+  stopped without a verdict, and the final bench's sign-off checks of bench, coverage and
+  mutants ran in CI (R26). The release run will be its first whole sign-off.
+- Only DFE tap 5 is driven into its limits; a clamp to any value from 0x7FFE8000 up (or below
+  -2^31 + 2^15) gives the same coefficient and would pass (R24).
+- The depth, code_map, saturation, limits and dfe_clamp runs freeze the tail and cannot see
+  bank 3; the other runs catch an idle bank 3 from symbol 576 on, and the short case's runs
+  with only 12 to 15 errors.
+- CI misses its 30-minute aim: 48 min 30 s from a fresh clone of 6a958d9 (R26), every step
+  passing, against 24 min 50 s in R20 with the same lanes. Its time goes into five
+  single-threaded compiles of the bench's simulation model (about 19 minutes each for release
+  1.0's, about 30 for the derivative's in this session), side by side with the two layout
+  lanes. The derivative's main generated function is the size it was in R20, and no run here
+  told the machine's speed apart from the change.
 
 ## Release 1.1
 
@@ -224,7 +258,8 @@ Open and known weak:
   between the two netlists it reads library clock gates as the enables of their flops, since
   synthesis's twin gates (two on one enable) leave copies that it cannot pair otherwise.
 - Five mutant survivors (14, 26, 93, 94, 104) are argued equivalent in `runs/R10-mutants-and-depth.rst`
-  with a lockstep comparison over the bench's stimulus, not proved.
+  with a lockstep comparison over the bench's stimulus, not proved. At four banks (R23) the
+  equivalence checker proves 94 on its unit; the other four stay argued.
 - The timing models carry no derates on their output arcs and clock tree delays, whatever the
   constraints give, and the top derates the block's instance (`doc/integration.rst`). Only
   the input checks show the derates a model was written with, so the view check holds the
@@ -274,6 +309,11 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make bench-rxdsp4      # the derivative's bench at four banks
     make bench-rxdsp4-cross      # the four-bank bench on release 1.1's three-bank RTL, which must fail
     make bench-rxdsp4-idle-bank  # the four-bank bench on a copy whose bank 3 adds nothing, which must fail
+    make bench-rxdsp4-dfe-clamp-variant  # the dfe_clamp run on a copy whose DFE accumulators wrap, which must fail
+    make model-check-dfe-clamp-rxdsp4    # the dfe_clamp run's two cases through the reference model
+    make model-check-dfe-clamp-rxdsp4-bad  # the same check on a case with one changed slicer error, which must fail
+    make proofs-rxdsp4-mutants   # the derivative's mutant survivors against their units, by the equivalence checker
+    make proofs-rxdsp4-mutants-caught  # the same proof on mutant 90, which the bench kills, which must end as different
     make report-bank-paths-rxdsp4  # worst paths of the four-bank groups on the placed database
     make equiv-eco         # release 1.1's routed netlist against the patched RTL, in three steps
     make equiv-eco-cross   # its middle step against release 1.0's netlist, which must find a difference
