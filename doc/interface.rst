@@ -6,8 +6,10 @@ Grenadier-RXDSP has three interfaces, each on its own edge of the block. The AFE
 on the west edge sends one ADC sample per symbol with a strobe and receives the PGA gain
 and the slicer error. The PCS on the east edge sends our transmit symbols and receives one
 decision per symbol. The register port on the north edge, on its own clock, carries step
-sizes, freezes and coefficient readback. Every input is captured by a flop next to its pin
-and every output is driven directly by a flop.
+sizes, freezes and coefficient readback. Every input is captured by a flop and every output
+is driven directly by a flop. In release 2.0 these flops sit beside their pins. In releases
+1.0 and 1.1 they are placed by timing, and the PCS pin registers sit about 1.7 mm in from
+the east edge.
 
 
 Ports
@@ -259,11 +261,12 @@ Priming and pairing depth
 
 After the block becomes ready the FIFO takes symbols and ignores strobes until it holds
 FIFO.depth symbols (a depth of 0 acts as 1). STATUS.primed is then set, and from the next
-strobe on every accepted strobe pops a symbol. At the first accepted strobe the FIFO holds
-depth symbols, so x[n] is about depth symbol periods older than the symbol at the PCS port
-when strobe n arrives. Symbols and strobes come from the same PHY symbol timing, so this
-offset is the same after every reset. The depth is used only while priming. A new value
-takes effect at the next priming, after a dsp reset.
+strobe on every accepted strobe pops a symbol. The first strobe that can be accepted is the
+first one at least 4 dsp_clk cycles after the symbol that completes the depth. At the first
+accepted strobe the FIFO holds depth symbols, so x[n] is about depth symbol periods older
+than the symbol at the PCS port when strobe n arrives. Symbols and strobes come from the
+same PHY symbol timing, so this offset is the same after every reset. Once the FIFO is
+primed, a new depth takes effect at the next priming, after a dsp reset.
 
 The canceller's tap 0 multiplies x[n], so x[n] must be the newest symbol whose echo can be
 present in sample n. This bounds the depth from both sides. Let L be the echo delay in
@@ -285,9 +288,10 @@ the span loses as many taps at its far end. The lower bound keeps the FIFO from 
 empty, and the last bound keeps it from overflowing. The right setting is depth = L, and
 the AFE path must be built so that L >= J + 1.
 
-Note that a symbol that arrives at the port together with strobe n cannot yet be popped by
-strobe n+1 two cycles later. At the full rate and a depth of 0 or 1 the FIFO therefore runs
-empty unless the PCS keeps two symbols ahead of the strobes.
+A symbol at the port in cycle t can be popped by a strobe in cycle t+3 or later. It is
+dropped if the FIFO still holds 16 symbols after the pops of the strobes up to cycle t+1. At
+the full rate and a depth of 0 or 1 the FIFO therefore runs empty unless the PCS keeps two
+symbols ahead of the strobes.
 
 For example, if the echo of a symbol first shows in the sample strobed 6 symbol periods
 after the symbol was at the PCS port, and the elastic buffer can swing by 2 symbols either
@@ -296,12 +300,8 @@ uncancelled in every sample, and a depth of 2 would let the FIFO run empty.
 
 The bench run ``depth`` (an echo delay of 5, strobes up to 2 symbols ahead and 3 behind)
 shows both bounds at the slicer error. Depths of 5 and 4 cancel the echo as the reference
-does, and a depth of 8 leaves the newest symbol's echo in the errors (23.7 of its 24).
-Depths of 6 and 7, tried once outside the bench, still cancelled it there: the FFE's cursor
-sits at tap 2 after reset and brings a sample to the slicer two symbols later, where the
-canceller's first taps still reach that echo. The bound depth <= L holds for the
-canceller's own alignment all the same. At the full rate the smallest safe depth is J + 2,
-as the note above says.
+does, and a depth of 8 leaves the newest symbol's echo in the errors (23.7 of its 24). At
+the full rate the smallest safe depth is J + 2, as the note above says.
 
 The reset value of 4 suits an echo delay of 4 symbol periods. Chip integration sets the
 depth for its own AFE path, then applies a dsp reset so that the new depth is used.
@@ -333,8 +333,10 @@ followed by a write to address B.
 
 A read of a coefficient address in the map below is answered by the dsp side and is
 acknowledged when its data is back. A tail bank captures the requested word when its filter
-reads it, within 32 accepted strobes, or by a direct read once no strobe has come for 8
-dsp_clk cycles. While the dsp side is not ready, coefficient reads wait (see "Resets").
+reads it, within 32 accepted strobes of the request's arrival at the bank, or by a direct
+read once no strobe has been accepted for 8 dsp_clk cycles. The request arrives no later
+than 5 cfg_clk cycles after it is presented. While the dsp side is not ready, coefficient
+reads wait (see "Resets").
 
 =========================================== =================================================
 Access                                      Acknowledged, counted from the request
@@ -446,8 +448,9 @@ STATUS    9                  0          primed, a level
 
 Writing 1 to a sticky bit clears it. An event in the same cycle as the write that clears
 its bit leaves the bit set. Events that come closer than 8 dsp_clk cycles are merged on their
-way to the cfg side, which makes no difference to the sticky bits. ready and
-primed are synchronized copies of the dsp side's levels and lag them by up to three cfg_clk
+way to the cfg side, which makes no difference to the sticky bits. A dsp event sets its
+sticky bit no later than 7 cfg_clk cycles after it happens at the ports. ready and primed
+are synchronized copies of the dsp side's levels and lag them by up to three cfg_clk
 cycles. After a cfg reset ends they read 0 for up to about three cfg_clk cycles, until the
 synchronizers have refilled.
 
@@ -469,7 +472,8 @@ freeze and mu of the FFE, DFE, notch, head  for e8[j], the value held when e8[j]
 freeze_tail, mu_echo in the tail            for a tail period, the value held at the period's
                                             first processing step, kept for the whole period
 freeze_agc, target                          for an AGC block, the value held at its last sample
-depth                                       the value held while the FIFO primes
+depth                                       the value held when the FIFO's count reaches it,
+                                            from ready on
 =========================================== ====================================================
 
 With the strobes stopped, a value written and given its 40 cycles is used from the next
@@ -564,11 +568,12 @@ A reset of either domain, on its own or with the other, sets no STATUS bit.
 
 A request held at the register port while cfg_rst_n is low, or in the cycles before the cfg
 synchronizer releases, is taken as a new access once the cfg domain is out of reset and
-acknowledged as usual. A request to a local register presented in the first cfg_clk cycle
-after cfg_rst_n rises is acknowledged exactly 4 cycles after it is presented: two cycles for
-the reset synchronizer to release, then the registered request and the registered
-acknowledge. A strobe or symbol in the first cycle after dsp_rst_n rises is ignored, since the
-block is not ready. Both resets together give the power-up state.
+acknowledged as usual. A request to a local register held while cfg_rst_n is low, or
+presented in the cfg_clk cycle in which it rises, is acknowledged at the fourth cfg_clk edge
+after the rise, or at the fifth when the rise meets an edge: two edges for the reset
+synchronizer, then the registered request and the registered acknowledge. A strobe or symbol
+in the first cycle after dsp_rst_n rises is ignored, since the block is not ready. Both
+resets together give the power-up state.
 
 
 Requests that meet
@@ -606,8 +611,9 @@ Requests that meet
      - the block uses the value held at its last sample, and a value arriving in that cycle
        may or may not count (the order is free)
    * - write to FIFO.depth and priming
-     - a value that arrives while the FIFO primes may or may not count (the order is free).
-       After priming the depth has no effect until the next dsp reset.
+     - a value that the dsp side holds before the FIFO's count reaches it counts, and one
+       that arrives in that cycle may or may not count (the order is free). After priming
+       the depth has no effect until the next dsp reset.
    * - two writes to control registers in quick succession
      - both are acknowledged, the dsp side ends with the last value, and the first may never
        be used
@@ -622,8 +628,8 @@ Requests that meet
    * - dsp reset during a coefficient read
      - the read is issued again once the dsp side is ready and completes
    * - dsp reset just after the dsp side has answered a coefficient read
-     - the read can still be acknowledged, with correct data, up to about two cfg_clk
-       cycles into the reset
+     - the read can still be acknowledged, with correct data, up to 4 cfg_clk cycles into
+       the reset
    * - any access while the cfg domain is in reset
      - not taken, cfg_ack stays 0
    * - strobes and symbols while the dsp domain is in reset

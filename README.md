@@ -272,8 +272,6 @@ Open and known weak:
 - CI covers release 1.0 with its ECO and the derivative rxdsp4, in five lanes side by side
   (see the derivative's section for its time). With release 1.0 and 1.1 alone it took
   20 min 56 s from a fresh clone of ee9de01 (run R14).
-- FIFO depths one or two past the upper bound still cancel the echo at the slicer in a trial
-  outside the bench; the interface document says why.
 
 ## Release 1.0
 
