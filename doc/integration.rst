@@ -98,7 +98,7 @@ Static drops add up over the levels of the hierarchy, so the chip's budget is sh
 between them. This block's share is 2% of 1.2 V (24 mV) per rail, counted from the straps'
 ends to the cells' rails. The drop of the top's grid up to the straps' ends belongs to the
 top's share and comes in addition. The specification estimated the block's power at
-157 mW at the typical corner and the full rate, and its drop at 9.6 mV per rail; the routed
+157 mW at the typical corner and the full rate, and its drop at 10.6 mV per rail. The routed
 block measures far less (below). The sign-off fed the grid over the TopMetal2 pins, so the
 figures below are the block's own share, from the straps' ends to the cells.
 

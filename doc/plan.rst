@@ -117,7 +117,9 @@ k-bit signed range, ``>>>`` is an arithmetic shift right (floor) and all sums ar
 
 Each notch product is shifted separately before the sum. The notch predicts from r[n], the
 slicer input before the notch's own correction, minus the decision level. A predictor fed
-with the error after that correction forms an all-pole loop and cannot null a tone.
+with the error after that correction forms an all-pole loop and cannot null a tone. At the
+reset step sizes, with the FFE frozen, the notch leaves at most half of a tone's amplitude in
+e8 within 20,000 symbols (a tone of amplitude 30 on the samples at 0.074 cycles per symbol).
 
 Coefficients are rounded from 32-bit accumulators. The FFE, DFE, head and tail
 coefficients are ``sat16((acc + 2^15) >>> 16)`` and the notch coefficients are
@@ -462,8 +464,10 @@ Port budgets
 The budgets count from the mean clock arrival. Inputs are driven by sg13g2_buf_4 and
 outputs are loaded with 20 fF, or 40 fF at the AFE, which sits past the analog guard ring.
 The AFE's retiming flops spend 4.2 ns (65%) of each cycle and leave the block 2.2 ns, so
-each input is captured by a flop next to its pin and each output is driven by a flop next
-to its pin.
+each input is captured by a flop and each output is driven by a flop. Release 2.0 fixes
+these flops beside their pins. In releases 1.0 and 1.1 the placer puts them by timing, and
+the PCS pin registers sit about 1.7 mm in from the east edge (run R15), with the wire from
+the pin inside the PCS budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +500,9 @@ to its pin.
 
 The clock-to-output figures are those of sg13g2_sdfrbp_1 at the slow corner with the 1.12
 derate. Decisions and transmit symbols cross the roughly 2 mm between the slicer loop and
-the east edge in two registered hops each, so each hop covers about 1 mm in a cycle. In
-scan shift each port has 16 ns of the 40 ns period outside.
+the east edge in two registered hops each, so with the pin registers beside the pins each
+hop covers about 1 mm in a cycle. In scan shift each port has 16 ns of the 40 ns period
+outside.
 
 Placed timing
 -------------
@@ -643,9 +648,11 @@ Straps and drop
 
 The grid has Metal1 followpin rails 0.44 um wide (one VDD rail every 7.56 um), TopMetal1
 straps 5 um wide with a pitch of 100 um for each net, and TopMetal2 straps 5 um wide with a
-pitch of 100 um for each net. The kit's technology LEF gives 0.135 ohm/sq for Metal1,
-0.021 for TopMetal1 and 0.0145 for TopMetal2, 20 ohm a cut for Via1 to Via4, 4.0 for TopVia1
-and 2.2 for TopVia2. We take the TopMetal2 straps as fed at both ends, on the west and east
+pitch of 100 um for each net. Each rail reaches TopMetal1 through a via stack with two
+columns of cuts at every level, which keeps most of the routing tracks under the straps
+free. The kit's technology LEF gives 0.135 ohm/sq for Metal1, 0.103 for Metal5, 0.021 for
+TopMetal1 and 0.0145 for TopMetal2, 20 ohm a cut for Via1 to Via4, 4.0 for TopVia1 and 2.2
+for TopVia2. We take the TopMetal2 straps as fed at both ends, on the west and east
 edges, because that is how the chip connects them. A strap fed at both ends with a uniform
 load drops i R L^2 / 8 at its middle, where i is the current per unit length and R the
 resistance per unit length.
@@ -666,29 +673,36 @@ resistance per unit length.
    * - TopMetal1 strap, 100 um between TopMetal2 straps
      - 3.79e-8 x 100 x (0.021 / 5) x 100^2 / 8
      - 0.02
-   * - via stack Metal1 to TopMetal1, 12 cuts a level and 6 TopVia1 cuts
-     - (3.79e-8 x 7.56 x 100) x (4 x 20 / 12 + 4.0 / 6)
-     - 0.21
+   * - via stack Metal1 to TopMetal1, 2 cuts a level and 2 TopVia1 cuts
+     - (3.79e-8 x 7.56 x 100) x (4 x 20 / 2 + 4.0 / 2)
+     - 1.20
    * - Metal1 rail, 100 um between stacks
      - 3.79e-8 x 7.56 x (0.135 / 0.44) x 100^2 / 8
      - 0.11
    * - total per rail
      -
-     - 9.6
+     - 10.6
 
-The total is 0.8% of 1.2 V, so the grid holds the 24 mV limit for up to 2.5 times the
-estimated power. Nearly all of the drop is along the TopMetal2 straps. Fed at one end only,
-the same straps would drop over 36 mV, so the chip must connect both ends. Fed over the whole
-length of each strap, as a check without named sources does, the drop is under 1 mV and
-shows little. Each strap carries at most 4.9 mA at its ends, against the 80 mA that
-TopMetal2's 16 mA/um allows at 5 um, and each via stack carries 29 uA.
+The total is 0.9% of 1.2 V, so the grid holds the 24 mV limit up to 2.2 times the current it
+is sized for. Most of the drop is along the TopMetal2 straps, and most of the rest in the
+via stacks. Fed at one end only, the same straps would drop over 36 mV, so the chip must
+connect both ends. Fed over the whole length of each strap, as a check without named sources
+does, only the other rows of the table remain (1.5 mV), and the check shows little. Each
+strap carries at most 4.9 mA at its ends, against the 80 mA that TopMetal2's 16 mA/um allows
+at 5 um, and each via stack carries 29 uA.
 
 Each SRAM draws up to 7.4 mA (the accumulator macro). Its VDD! pins cover the lower 38.8 um
-of the macro, its VDDARRAY! pins the upper 18.9 um and its VSS! pins the full height. We run
-four Metal5 straps 4 um wide east-west over each macro, one VDD strap over each of the two
-VDD pin rows and two VSS straps beside them. They meet each TopMetal1 strap that crosses the
-macro (eight of them), so a strap segment of 100 um carries under 1 mA and drops under
-0.5 mV, with 2 mA/um of Metal5 allowing 8 mA.
+of the macro, its VDDARRAY! pins the upper 18.9 um and its VSS! pins the full height. Metal5
+straps 2 um wide run east-west over each macro at a pitch of 20 um for each net, the first
+VDD strap 6 um above the macro's lower edge. That gives three VDD straps, two over the VDD!
+pins and one over the VDDARRAY! pins in both R0 and MX, alternating with three VSS straps.
+They meet each TopMetal1 strap that crosses the macro, every 100 um. Even if one strap took
+the macro's whole current, a segment of 100 um would carry under 1 mA, against the 4 mA that
+2 mA/um of Metal5 allows at 2 um, and drop
+
+::
+
+    (7.4e-3 / 784) x (0.103 / 2) x 100^2 / 8 = 0.61 mV
 
 
 Clock tree
@@ -1008,10 +1022,9 @@ and the register port out of the congestion that the trial die had there.
 
 Every data port's register is fixed on the rows beside its pin before global placement and
 then legalized like any other cell, so each input is captured and each output launched
-within 100 um of its pin, as the port budgets assume. The placer alone had drawn the PCS pin
-registers 1.7 mm west, towards the FIFO and the slicer (run R15). The mid registers of the
-PCS port then fall about halfway across the die, so each of the two hops covers about a
-millimetre in a cycle. Releases 1.0 and 1.1 keep their placement.
+within 100 um of its pin. The mid registers of the PCS port then fall about halfway across
+the die, so each of the two hops covers about a millimetre in a cycle. Releases 1.0 and 1.1
+keep their placement.
 
 Power grid
 ----------
@@ -1027,9 +1040,15 @@ That is 166 mA per rail over the 4.98 mm2 core, J = 33 nA/um2, and we size for 1
 
     4.17e-8 x 100 x (0.0145 / 5) x 2761^2 / 8 = 11.5 mV
 
-and the vias, TopMetal1 and the rails add about 0.6 mV as in the three-bank table, so about
-12 mV in all, 1.0% of 1.2 V against the 2% limit. The straps keep a margin of two on the
-estimate, which is itself about four times the measured workload power at three banks, so
+and the other rows of the three-bank table, scaled to this current, add
+
+::
+
+    (0.21 + 0.02 + 1.20 + 0.11) x (4.17e-8 / 3.79e-8) = 1.7 mV
+
+of which 1.3 mV is in the via stacks, so about 13.2 mV in all, 1.1% of 1.2 V against the 2%
+limit. The straps keep a margin of 1.8 on the current they are sized for, and the estimate
+is itself over four times the workload power measured at four banks (45.4 mW, run R19), so
 they stay as they are. The sign-off's IR check measures the drop on the four-bank workload.
 
 Clock tree
