@@ -8,7 +8,7 @@ and the slicer error. The PCS on the east edge sends our transmit symbols and re
 decision per symbol. The register port on the north edge, on its own clock, carries step
 sizes, freezes and coefficient readback. Every input is captured by a flop and every output
 is driven directly by a flop. In release 2.0 these flops sit beside their pins. In releases
-1.0 and 1.1 they are placed by timing, and the PCS pin registers sit about 1.7 mm in from
+1.0 and 1.1 they are placed by timing, and the PCS pin registers sit 0.6 to 1.6 mm in from
 the east edge.
 
 

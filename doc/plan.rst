@@ -466,8 +466,8 @@ outputs are loaded with 20 fF, or 40 fF at the AFE, which sits past the analog g
 The AFE's retiming flops spend 4.2 ns (65%) of each cycle and leave the block 2.2 ns, so
 each input is captured by a flop and each output is driven by a flop. Release 2.0 fixes
 these flops beside their pins. In releases 1.0 and 1.1 the placer puts them by timing, and
-the PCS pin registers sit about 1.7 mm in from the east edge (run R15), with the wire from
-the pin inside the PCS budgets below.
+the PCS pin registers sit 0.6 to 1.6 mm in from the east edge (release 1.0's routed layout,
+run R27), with the wire from the pin inside the PCS budgets below.
 
 .. list-table::
    :header-rows: 1
