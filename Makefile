@@ -233,19 +233,19 @@ equiv-final: equiv-stitched $(PNR_DIR)/6_final.v
 # model, the bench, coverage and mutants, the flow through routing with the layout's checks, the early check,
 # the floorplan check and the equivalence proofs. The GDS, the views, the scan shift and four-state simulations,
 # the trunk report, the derate and SRAM clock checks run in make signoff.
-# The lanes share no files once both patched copies exist, so they run side by side, each in its own order.
+# The lanes share no files once the four patched copies exist, so they run side by side, each in its own order.
 # Each lane's log is printed when every lane has ended.
-CI_SIM       = check-model check-cases bench signoff-ci
-CI_SIM_D4    = bench-rxdsp4-cross bench-rxdsp4-idle-bank bench-rxdsp4-dfe-clamp-variant model-check-dfe-clamp-rxdsp4-bad \
+CI_SIM       = check-model check-cases bench signoff-ci bench-eco-cross-mend
+CI_SIM_D4    = bench-rxdsp4-cross bench-rxdsp4-cross-mend bench-rxdsp4-idle-bank bench-rxdsp4-dfe-clamp-variant model-check-dfe-clamp-rxdsp4-bad \
                signoff-ci-bench-rxdsp4
 CI_MUTANTS_D4 = signoff-ci-mutants-rxdsp4
 CI_LAYOUT    = final check-floorplan signoff-early signoff-layout equiv-final eco equiv-eco
-CI_LAYOUT_D4 = rxdsp4-final check-floorplan-rxdsp4 signoff-early-rxdsp4 signoff-layout-rxdsp4 equiv-final-rxdsp4
+CI_LAYOUT_D4 = rxdsp4-final check-floorplan-rxdsp4 signoff-early-rxdsp4 signoff-layout-rxdsp4 equiv-eco-rxdsp4
 CI_LANES     = SIM SIM_D4 MUTANTS_D4 LAYOUT LAYOUT_D4
 
 ci:
 	@mkdir -p $(BUILD_DIR)
-	@$(MAKE) --no-print-directory eco-src rxdsp4-src
+	@$(MAKE) --no-print-directory eco-src eco-unmended-src rxdsp4-src rxdsp4-base-src
 	@failed=0; \
 	  $(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory -j1 $(CI_$(lane)) > $(BUILD_DIR)/ci_$(lane).log 2>&1 & \
 	    pid_$(lane)=$$!;) \

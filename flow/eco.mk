@@ -1,15 +1,16 @@
-# Release 1.1: the PCS code map and ID change, as an ECO on the routed database of release 1.0
+# Release 1.1: the PCS code map and ID change and the readback mend, as an ECO on the routed database of release 1.0
 #
 # The patches in eco/ are applied to a copy of the RTL, the testbench and the model in $(ECO_SRC). The copy's
-# vectors are written again by its own model. Release 1.0's files are never touched.
+# vectors are written again by its own model. Release 1.0's files are never touched. The derivative's make
+# (flow/rxdsp4.mk) runs the same rules on its own database for the mend.
 
 ECO_NAME    = eco1
 ECO_DIR     = $(BUILD_DIR)/$(ECO_NAME)
 ECO_SRC     = $(ECO_DIR)/src
-ECO_PATCHES = eco/code_map_rtl.patch eco/code_map_bench.patch
+ECO_PATCHES = eco/code_map_rtl.patch eco/code_map_bench.patch eco/readback_hold_rtl.patch eco/readback_hold_bench.patch
 ECO_COPIED  = $(wildcard rtl/*.sv) $(wildcard tests/tb/*.sv tests/scan/*.sv tests/xcheck/*.sv model/*.py)
 
-.PHONY: eco-src
+.PHONY: eco-src eco-unmended-src
 
 eco-src: $(ECO_SRC)/patched.stamp
 
@@ -29,6 +30,15 @@ endef
 $(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(ECO_COPIED)
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(TAIL_BANKS))
 
+# The same copy without the readback mend
+ECO_UNMENDED_SRC     = $(ECO_DIR)/unmended
+ECO_UNMENDED_PATCHES = $(filter-out eco/readback_hold_rtl.patch,$(ECO_PATCHES))
+
+eco-unmended-src: $(ECO_UNMENDED_SRC)/patched.stamp
+
+$(ECO_UNMENDED_SRC)/patched.stamp: $(ECO_UNMENDED_PATCHES) $(ECO_COPIED)
+	$(call patched_copy,$(ECO_UNMENDED_SRC),$(ECO_UNMENDED_PATCHES),$(TAIL_BANKS))
+
 # Synthesis of the patched RTL, with release 1.0's script and settings
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_PNR_DIR   = $(ECO_DIR)/pnr
@@ -44,23 +54,43 @@ eco-gds: $(ECO_PNR_DIR)/6_final.gds $(ECO_PNR_DIR)/final.png
 
 $(ECO_RTL): $(ECO_SRC)/patched.stamp ;
 
-$(STAMP_DIR)/eco_synth.sum: $(ECO_RTL) $(FUNC_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl FORCE
-	$(call stamp,Kit views|Synthesis,$(SYNTH) TAIL_BANKS=$(TAIL_BANKS) $(ECO_RTL))
+# Synthesis of a patched copy with release 1.0's script and settings: $(1) its stamp, $(2) its folder, $(3) its RTL
+define copy_synthesis
+$$(STAMP_DIR)/$(1).sum: $(3) $$(FUNC_SDC) $$(wildcard constraints/*.tcl) tools/synth.tcl FORCE
+	$$(call stamp,Kit views|Synthesis,$$(SYNTH) TAIL_BANKS=$$(TAIL_BANKS) $(3))
 
-$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/eco_synth.sum
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(FLOW_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) \
-	  SYNTH_PARAMETERS="TAIL_BANKS=$(TAIL_BANKS)" \
-	  $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	cp $(FUNC_SDC) $(ECO_SYNTH_DIR)/$(DESIGN_TOP).sdc
-	@cat $(ECO_SYNTH_DIR)/counts.txt
+$(2)/$$(DESIGN_TOP).v: $$(STAMP_DIR)/$(1).sum
+	@mkdir -p $(2)
+	$$(FLOW_ENV) SYNTH_DIR=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$$(FUNC_SDC) SYNTH_PARAMETERS="TAIL_BANKS=$$(TAIL_BANKS)" \
+	  $$(SYNTH) > $(2)/synth.log 2>&1 || { rm -f $$@; tail -40 $(2)/synth.log; exit 1; }
+	cp $$(FUNC_SDC) $(2)/$$(DESIGN_TOP).sdc
+	@cat $(2)/counts.txt
 
-$(ECO_SYNTH_DIR)/$(DESIGN_TOP).sdc: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+$(2)/$$(DESIGN_TOP).sdc: $(2)/$$(DESIGN_TOP).v
+endef
 
-# The patch: changed register inputs and the cells that feed them
-$(ECO_DIR)/patch.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v flow/eco_cones.py
-	python3 flow/eco_cones.py --liberty $(ECO_LIBERTY) --old $(SYNTH_DIR)/$(DESIGN_TOP).v \
-	  --new $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v --prefix $(ECO_NAME) --tcl $@ --report $(ECO_DIR)/patch.rpt
+$(eval $(call copy_synthesis,eco_synth,$(ECO_SYNTH_DIR),$(ECO_RTL)))
+
+# The patch, in two parts. The code map's changed register inputs and the cells that feed them are copied from the
+# synthesis of the copy without the readback mend, whose cones the mend's resynthesis would reshape. The mend is
+# one gate on the registered strobe's way into the banks (flow/eco_mend.py).
+ECO_CONES_SRC       = $(ECO_UNMENDED_SRC)
+ECO_CONES_SYNTH_DIR = $(ECO_DIR)/cones_synth
+ECO_CONES_RTL       = $(addprefix $(ECO_CONES_SRC)/,$(sort $(wildcard rtl/*.sv)))
+ECO_CONES_NETLIST  ?= $(ECO_CONES_SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(ECO_CONES_RTL): $(ECO_CONES_SRC)/patched.stamp ;
+
+$(eval $(call copy_synthesis,eco_cones_synth,$(ECO_CONES_SYNTH_DIR),$(ECO_CONES_RTL)))
+
+$(ECO_DIR)/patch.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_CONES_NETLIST) $(PNR_DIR)/6_final.v flow/eco_cones.py \
+    flow/eco_mend.py
+	@mkdir -p $(ECO_DIR)
+	python3 flow/eco_cones.py --liberty $(ECO_LIBERTY) --old $(SYNTH_DIR)/$(DESIGN_TOP).v --new $(ECO_CONES_NETLIST) \
+	  --prefix $(ECO_NAME) --tcl $(ECO_DIR)/patch_cones.tcl --report $(ECO_DIR)/patch.rpt
+	python3 flow/eco_mend.py --liberty $(ECO_LIBERTY) --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v \
+	  --routed $(PNR_DIR)/6_final.v --tcl $(ECO_DIR)/patch_mend.tcl --report $(ECO_DIR)/mend.rpt
+	cat $(ECO_DIR)/patch_cones.tcl $(ECO_DIR)/patch_mend.tcl > $@
 
 # The ECO stage on release 1.0's routed database
 $(STAMP_DIR)/eco.sum: $(PNR_DIR)/6_final.odb $(ECO_DIR)/patch.tcl flow/eco.tcl $(LAYOUT_COMMON) FORCE
@@ -184,7 +214,7 @@ ECO_CASES        = $(ECO_SRC)/tests/cases
 ECO_BENCH_RUNS  ?= $(BENCH_RUNS) code_map
 ECO_BENCH_TARGET ?= bench
 
-.PHONY: bench-eco bench-eco-cross bench-eco-cross1 bench-eco-cross2
+.PHONY: bench-eco bench-eco-cross bench-eco-cross1 bench-eco-cross2 bench-eco-cross-mend
 
 bench-eco: eco-src
 	@$(MAKE) --no-print-directory $(ECO_BENCH_TARGET) BENCH_RTL="$(ECO_BENCH_RTL)" BENCH_TB="$(ECO_TB)" \
@@ -196,6 +226,8 @@ bench-eco: eco-src
 # ECO_CROSS1_RTL="$(ECO_BENCH_RTL)") must make the target fail.
 #   1: release 1.1's bench and vectors on release 1.0's RTL
 #   2: release 1.0's bench and vectors (tests/tb, tests/cases) on release 1.1's RTL
+#   6: release 1.1's bench and vectors on its RTL without the readback mend, whose fifo run must fail at the
+#      tail reads made with the strobe held high before priming
 ECO_CROSS_DIR     = $(ECO_DIR)/cross
 ECO_CROSS1_RTL   ?= $(BENCH_RTL)
 ECO_CROSS1_TB    ?= $(ECO_TB)
@@ -207,6 +239,11 @@ ECO_CROSS2_TB    ?= tests/tb/cfg_master.sv tests/tb/tb_rxdsp.sv
 ECO_CROSS2_ARGS  ?=
 ECO_CROSS2_RUNS  ?= $(BENCH_RUNS)
 ECO_CROSS2_EXPECT ?= ID reads 0x52440302|pcs_rx_decision 10, expected 11
+ECO_CROSS6_RTL   ?= $(addprefix $(ECO_UNMENDED_SRC)/,$(BENCH_RTL))
+ECO_CROSS6_TB    ?= $(ECO_TB)
+ECO_CROSS6_ARGS  ?= +cases=$(ECO_CASES)
+ECO_CROSS6_RUNS  ?= fifo
+ECO_CROSS6_EXPECT ?= no cfg_ack within 400 cycles|read of 0x224 not acknowledged|read of 0x424 not acknowledged|read of 0x624 not acknowledged
 
 # $(1) is the cross run's number
 define eco_cross
@@ -237,4 +274,7 @@ bench-eco-cross1: eco-src
 bench-eco-cross2: eco-src
 	$(call eco_cross,2)
 
-bench-eco-cross: bench-eco-cross1 bench-eco-cross2
+bench-eco-cross-mend: eco-src $(ECO_UNMENDED_SRC)/patched.stamp
+	$(call eco_cross,6)
+
+bench-eco-cross: bench-eco-cross1 bench-eco-cross2 bench-eco-cross-mend

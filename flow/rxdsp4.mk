@@ -8,11 +8,13 @@
 #
 #   make rxdsp4                 GDS and hand-off views of the derivative, with the view checks
 #   make rxdsp4-place           through placement (trial and floorplan work)
-#   make rxdsp4-final           through the routed netlist and DEF
+#   make rxdsp4-final           through the routed netlist and DEF, without the readback mend
+#   make rxdsp4-eco             the readback mend as an ECO on that routed database
 #   make bench-rxdsp4           every bench run on the copy at four banks
 #   make bench-rxdsp4-cross     the four-bank bench on release 1.1's three-bank RTL, which must fail
 #   make bench-rxdsp4-idle-bank the four-bank bench on a variant whose bank 3 is idle, which must fail
 #   make bench-rxdsp4-dfe-clamp-variant  the dfe_clamp run on a variant whose DFE accumulators wrap, which must fail
+#   make bench-rxdsp4-cross-mend the four-bank bench on the copy without the readback mend, which must fail
 #   make model-check-dfe-clamp-rxdsp4    the dfe_clamp run's cases through the reference model
 
 D4_NAME     = rxdsp4
@@ -22,7 +24,7 @@ D4_SRC      = $(D4_DIR)/src
 D4_PATCHES  = $(ECO_PATCHES) $(sort $(wildcard derivative/*.patch))
 D4_SETTINGS = flow/rxdsp4.tcl
 
-.PHONY: rxdsp4-src
+.PHONY: rxdsp4-src rxdsp4-base-src
 
 rxdsp4-src: $(D4_SRC)/patched.stamp
 
@@ -33,30 +35,65 @@ $(D4_SRC)/patched.stamp: $(D4_PATCHES) $(ECO_COPIED)
 D4_RTL = $(addprefix $(D4_SRC)/,$(sort $(wildcard rtl/*.sv)))
 $(D4_RTL): $(D4_SRC)/patched.stamp ;
 
+# The block is laid out from the same copy without the readback mend, and the mend is an ECO on its routed
+# database with flow/eco.mk's rules (below)
+D4_BASE_SRC     = $(D4_DIR)/base_src
+D4_BASE_PATCHES = $(filter-out eco/readback_hold_rtl.patch,$(D4_PATCHES))
+
+rxdsp4-base-src: $(D4_BASE_SRC)/patched.stamp
+
+$(D4_BASE_SRC)/patched.stamp: $(D4_BASE_PATCHES) $(ECO_COPIED)
+	$(call patched_copy,$(D4_BASE_SRC),$(D4_BASE_PATCHES),$(D4_BANKS))
+
+D4_BASE_RTL = $(addprefix $(D4_BASE_SRC)/,$(sort $(wildcard rtl/*.sv)))
+$(D4_BASE_RTL): $(D4_BASE_SRC)/patched.stamp ;
+
 # The derivative's flow: the block's rules in a make of their own, whose build folder is the derivative's
-D4_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(D4_DIR) TAIL_BANKS=$(D4_BANKS) RTL_FILES="$(D4_RTL)" \
+D4_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(D4_DIR) TAIL_BANKS=$(D4_BANKS) RTL_FILES="$(D4_BASE_RTL)" \
           DESIGN_SETTINGS=$(D4_SETTINGS)
 D4_SYNTH_DIR = $(D4_DIR)/synth
 D4_PNR_DIR   = $(D4_DIR)/pnr
 
 .PHONY: rxdsp4 rxdsp4-synth rxdsp4-place rxdsp4-final rxdsp4-gds rxdsp4-views
 
-rxdsp4: rxdsp4-gds rxdsp4-views
+rxdsp4: rxdsp4-eco-gds rxdsp4-eco-views
 
-rxdsp4-synth: $(D4_SRC)/patched.stamp
+rxdsp4-synth: $(D4_BASE_SRC)/patched.stamp
 	$(D4_MAKE) synth
 
-rxdsp4-place: $(D4_SRC)/patched.stamp
+rxdsp4-place: $(D4_BASE_SRC)/patched.stamp
 	$(D4_MAKE) place
 
-rxdsp4-final: $(D4_SRC)/patched.stamp
+rxdsp4-final: $(D4_BASE_SRC)/patched.stamp
 	$(D4_MAKE) final
 
-rxdsp4-gds: $(D4_SRC)/patched.stamp
+rxdsp4-gds: $(D4_BASE_SRC)/patched.stamp
 	$(D4_MAKE) gds
 
-rxdsp4-views: $(D4_SRC)/patched.stamp
+rxdsp4-views: $(D4_BASE_SRC)/patched.stamp
 	$(D4_MAKE) views
+
+# The readback mend on the routed database, in $(D4_ECO_DIR)
+# flow/eco.mk's rules run in the derivative's make, with the mended copy as the ECO's sources. The code map is in
+# both copies, so the cones are taken against the block's own synthesis and come out empty.
+D4_ECO_DIR      = $(D4_DIR)/$(ECO_NAME)
+D4_ECO_MAKE     = $(D4_MAKE) ECO_SRC=$(D4_SRC) ECO_CONES_NETLIST=$(D4_SYNTH_DIR)/$(DESIGN_TOP).v -o $(D4_SRC)/patched.stamp
+D4_ECO_PREREQ   = $(D4_SRC)/patched.stamp $(D4_BASE_SRC)/patched.stamp
+
+.PHONY: rxdsp4-eco rxdsp4-eco-gds rxdsp4-eco-views equiv-eco-rxdsp4
+
+rxdsp4-eco: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) eco
+
+rxdsp4-eco-gds: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) eco-gds
+
+rxdsp4-eco-views: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) views-eco
+
+# The routed ECO netlist against the mended copy's RTL, in release 1.1's three steps
+equiv-eco-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) equiv-eco
 
 # Sign-off of the derivative
 D4_SIGNOFF_RUN = signoff run signoff/$(D4_NAME).toml -j $(SIGNOFF_CORES)
@@ -78,38 +115,42 @@ signoff-ci-mutants-rxdsp4: $(D4_SRC)/patched.stamp
 signoff-early-rxdsp4: rxdsp4-place
 	$(D4_SIGNOFF_RUN) --early $(D4_PNR_DIR)/2_place.def --out $(BUILD_DIR)/signoff/early_$(D4_NAME)
 
-signoff-layout-rxdsp4: rxdsp4-gds
+signoff-layout-rxdsp4: rxdsp4-eco-gds
 	$(D4_SIGNOFF_RUN) --only $(SIGNOFF_LAYOUT) --out $(BUILD_DIR)/signoff/layout_$(D4_NAME)
 
-# The project's own checks on the derivative's layout, with the block's rules
-D4_OWN = scan-shift-rxdsp4 xcheck-rxdsp4 check-floorplan-rxdsp4 check-derates-rxdsp4 check-clock-tree-rxdsp4 \
-         check-sram-clocks-rxdsp4 check-views-rxdsp4
+# The project's own checks on the derivative's layout after the ECO, with release 1.1's rules; the floorplan check
+# also holds the block's placed database
+D4_OWN = scan-shift-rxdsp4 xcheck-rxdsp4 check-floorplan-rxdsp4 check-floorplan-eco-rxdsp4 check-derates-rxdsp4 \
+         check-clock-tree-rxdsp4 check-sram-clocks-rxdsp4 check-views-rxdsp4
 
 .PHONY: $(D4_OWN) equiv-final-rxdsp4
 
 check-floorplan-rxdsp4: rxdsp4-place
 	$(D4_MAKE) check-floorplan
 
-check-derates-rxdsp4: rxdsp4-synth
-	$(D4_MAKE) check-derates
+check-floorplan-eco-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) check-floorplan-eco
 
-check-clock-tree-rxdsp4: rxdsp4-final
-	$(D4_MAKE) check-clock-tree
+check-derates-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) check-derates-eco
 
-check-sram-clocks-rxdsp4: rxdsp4-final
-	$(D4_MAKE) check-sram-clocks
+check-clock-tree-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) check-clock-tree-eco
 
-check-views-rxdsp4: rxdsp4-views
-	$(D4_MAKE) check-views
+check-sram-clocks-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) check-sram-clocks-eco
 
-scan-shift-rxdsp4: rxdsp4-final
-	$(D4_MAKE) scan-shift
+check-views-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) check-views-eco
+
+scan-shift-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) scan-shift-eco
 
 # The patched four-state bench drives every code of release 1.1's map
-xcheck-rxdsp4: rxdsp4-final
-	$(D4_MAKE) xcheck XCHECK_TB=$(D4_SRC)/tests/xcheck/tb_xcheck.sv
+xcheck-rxdsp4: $(D4_ECO_PREREQ)
+	$(D4_ECO_MAKE) xcheck-eco
 
-# The routed netlist against the derivative's RTL, in the block's two steps
+# The block's routed netlist against the copy without the mend, in the block's two steps
 equiv-final-rxdsp4: rxdsp4-final
 	$(D4_MAKE) equiv-final
 
@@ -199,6 +240,19 @@ bench-rxdsp4-dfe-clamp-variant: ECO_CROSS_DIR = $(D4_NO_CLAMP_DIR)/cross
 bench-rxdsp4-dfe-clamp-variant: rxdsp4-src $(D4_NO_CLAMP_SRC)/patched.stamp
 	$(call eco_cross,5)
 
+# Cross run 7: the derivative's bench and vectors on the block without the readback mend (the copy that is laid
+# out before the ECO). Its fifo run must fail at the tail reads made with the strobe held high before priming,
+# one in each bank.
+ECO_CROSS7_RTL    ?= $(addprefix $(D4_BASE_SRC)/,$(BENCH_RTL))
+ECO_CROSS7_TB     ?= $(D4_TB)
+ECO_CROSS7_ARGS   ?= +cases=$(D4_CASES)
+ECO_CROSS7_RUNS   ?= fifo
+ECO_CROSS7_EXPECT ?= no cfg_ack within 400 cycles|read of 0x224 not acknowledged|read of 0x424 not acknowledged|read of 0x624 not acknowledged|read of 0x824 not acknowledged
+
+.PHONY: bench-rxdsp4-cross-mend
+bench-rxdsp4-cross-mend: rxdsp4-src $(D4_BASE_SRC)/patched.stamp
+	$(call eco_cross,7)
+
 # The dfe_clamp run's two cases through the reference model. The run builds them with the bench's own reference;
 # a check-only copy of the bench (derivative/checks/tb_dump_cases.patch, which the derivative's copy never takes)
 # writes them in the vector files' format, and derivative/dfe_clamp_model.py runs the derivative's model on
@@ -253,6 +307,6 @@ runs/rxdsp4_place.png: $(D4_PNR_DIR)/2_place.def flow/picture.tcl
 	DEF=$(D4_PNR_DIR)/2_place.def IMAGE=$@ IMAGE_WIDTH=$(D4_PICTURE_WIDTH) KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
 	  > $(D4_DIR)/picture_place.log 2>&1 || { tail -20 $(D4_DIR)/picture_place.log; exit 1; }
 
-runs/rxdsp4_final.png: $(D4_PNR_DIR)/6_final.def flow/picture.tcl
-	DEF=$(D4_PNR_DIR)/6_final.def IMAGE=$@ IMAGE_WIDTH=$(D4_PICTURE_WIDTH) KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
+runs/rxdsp4_final.png: $(D4_ECO_DIR)/pnr/6_final.def flow/picture.tcl
+	DEF=$(D4_ECO_DIR)/pnr/6_final.def IMAGE=$@ IMAGE_WIDTH=$(D4_PICTURE_WIDTH) KIT_DIR=$(KIT_DIR) $(VIEWER) flow/picture.tcl \
 	  > $(D4_DIR)/picture_final.log 2>&1 || { tail -20 $(D4_DIR)/picture_final.log; exit 1; }

@@ -1,4 +1,4 @@
-# Sign-off configuration of release 1.1: the code map and ID ECO on the routed database of release 1.0
+# Sign-off configuration of release 1.1: the code map, ID and readback ECO on the routed database of release 1.0
 include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp.timing.toml"]
 design = "eco/rxdsp_1v1.json"
 patience = 4
@@ -30,12 +30,12 @@ except = [
   "_133508_", "_137047_", "_150119_", "_150120_", "_150121_", "_150122_", "_150123_", "_150124_", "_150125_",
   "_150126_", "_150127_",
 ]
-reason = "Release 1.1 changes the PCS code map and the ID revision by a functional ECO on release 1.0's routed block. The cells under except fed only the changed register inputs and are removed with them."
+reason = "Release 1.1 changes the PCS code map and the ID revision, and holds a tail bank's direct read off only for a strobe that starts a step, by a functional ECO on release 1.0's routed block. The cells under except fed only the changed register inputs and are removed with them."
 
 # Bounds of the ECO, derived in the plan's section on release 1.1 from the patch before the layout stage
 [[goal]]
 figure = "cells_added"
-max = 22
+max = 24
 
 [[goal]]
 figure = "cells_removed"
