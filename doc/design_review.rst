@@ -74,8 +74,8 @@ that does not exist yet are marked planned; those that a routed run now covers n
        cycles and the readback captures the filter's word.
      - medium
      - The bank avoids the case altogether. A direct read is issued only when neither the
-       registered strobe nor the step pulse is high, so the cycle A of a step can never
-       follow it. The SRAM wrapper asserts that no read follows a read.
+       step pulse nor a registered strobe that the primed FIFO can accept is high, so the
+       cycle A of a step can never follow it. The SRAM wrapper asserts that no read follows a read.
      - ``+test=registers`` with a readback pending while strobes stop and restart at each
        cycle offset, and the SRAM wrapper's assertion in every run
    * - DR-07. A freeze at step 30 of a period stops the writes, yet the half-written

@@ -335,14 +335,16 @@ A read of a coefficient address in the map below is answered by the dsp side and
 acknowledged when its data is back. A tail bank captures the requested word when its filter
 reads it, within 32 accepted strobes of the request's arrival at the bank, or by a direct
 read once no strobe has been accepted for 8 dsp_clk cycles. The request arrives no later
-than 5 cfg_clk cycles after it is presented. While the dsp side is not ready, coefficient
-reads wait (see "Resets").
+than 5 cfg_clk cycles after it is presented. Strobes before priming are not accepted, so a
+tail read then answers as with the strobes stopped. Release 1.0 waits for a cycle without a
+registered strobe as well, so there a tail read is not answered while afe_adc_strobe stays
+high. While the dsp side is not ready, coefficient reads wait (see "Resets").
 
 =========================================== =================================================
 Access                                      Acknowledged, counted from the request
 =========================================== =================================================
 FFE, DFE, notch or head coefficient         within 16 cfg_clk cycles (9 in simulation)
-tail coefficient, strobes stopped           within 18 cfg_clk cycles
+tail coefficient, no strobe accepted        within 18 cfg_clk cycles
 tail coefficient, strobes running           within 16 cfg_clk cycles of the bank's capture
 =========================================== =================================================
 
@@ -593,9 +595,9 @@ Requests that meet
        strobes stopped the read is exact.
    * - strobe just after a direct tail readback read
      - cannot meet the read. A bank issues a direct read only in a cycle in which neither
-       the registered strobe nor the step pulse is high, so the cycle A of a step can never
-       follow it. The strobe is processed as usual and the read returns the requested
-       coefficient.
+       the step pulse nor a registered strobe that the primed FIFO can accept is high, so
+       the cycle A of a step can never follow it. The strobe is processed as usual and the
+       read returns the requested coefficient.
    * - write to CONTROL or STEP and a tail LMS period
      - the period uses the values held at its first processing step for the whole period. A
        value that arrives in that step may or may not count for it (the order is free), and

@@ -371,12 +371,14 @@ Readback
 
 Reading a tail coefficient takes no SRAM cycle of its own. The bank captures the requested
 word when the filter reads it, which happens once in every 32 steps, and returns the active
-half's value. When no strobe has come for 8 cycles, the bank reads the word directly
-instead. The direct read is issued only in a cycle in which neither the registered strobe
-(``strobe_c1``) nor the step pulse (``step_c2``) is high, so the cycle A of a step can never
-follow it. A strobe that
-arrives later starts its step as usual, and the macro is never read in two consecutive
-cycles.
+half's value. When no strobe has been accepted for 8 cycles, the bank reads the word
+directly instead. The direct read is issued only in a cycle in which neither the step pulse
+(``step_c2``) nor a registered strobe that the primed FIFO can accept (``step_next``, which
+is ``strobe_c1`` and ``primed``) is high, so the cycle A of a step can never follow it. A
+strobe before priming starts no step and holds no read off. A strobe that arrives later
+starts its step as usual, and the macro is never read in two consecutive cycles. Release 1.0
+holds the direct read off for every registered strobe, so there a tail read waits for a
+cycle without one.
 
 SRAM read timing
 ----------------
@@ -799,10 +801,12 @@ Run                                  What it shows
 ``+test=bursts``, random start       as above, from a random start state (seed 7)
 ``+test=dsp_reset``, random start    as above, from a random start state (seed 19)
 ``+test=fifo,code_map`` (1.1)        release 1.1's bench only, in place of ``+test=fifo``:
-                                     the fifo run, then every code both ways, the
-                                     illegal code 11 (taken as 0, status set, order and
-                                     pairing kept), 10 taken as -1 with no status, and
-                                     the ID at each of its addresses
+                                     the fifo run, with one tail read in each bank while
+                                     the strobe is high in every cycle before priming,
+                                     each answered within 18 cfg_clk cycles, then every
+                                     code both ways, the illegal code 11 (taken as 0,
+                                     status set, order and pairing kept), 10 taken as -1
+                                     with no status, and the ID at each of its addresses
 ==================================== ====================================================
 
 Every run checks the cfg protocol, that no output is unknown after reset, and that valid
@@ -858,9 +862,10 @@ Release 1.1
 Release 1.1 changes two things at the request of the PHY top. The PCS codes PAM3 in sign and
 magnitude, so pcs_tx_symbol and pcs_rx_decision take that code (01 is +1, 00 is 0, 10 is -1,
 11 is illegal on the transmit side and never sent on the receive side), and the ID register's
-revision byte reads 0x02. The ports, pins, latency, throughput, resets and every other
-register stay as in release 1.0. The interface document gives the code map and the ID of
-both releases.
+revision byte reads 0x02. It also holds a tail bank's direct read off only for a strobe that
+starts a step (see "Readback"), so that a tail read is answered while the strobe stays high
+before priming. The ports, pins, latency, throughput, resets and every other register stay as
+in release 1.0. The interface document gives the code map and the ID of both releases.
 
 Where the map sits
 ------------------
@@ -880,19 +885,25 @@ The ECO
 -------
 
 Release 1.0 is frozen, and make still builds its routed database from its own RTL and
-scripts. Release 1.1 is a functional ECO on that database. The RTL change, and the
-testbench and model change, are patches in ``eco/`` that make applies to a copy
+scripts. Release 1.1 is a functional ECO on that database. The RTL changes, and the
+testbench and model changes, are patches in ``eco/`` that make applies to a copy
 (``make eco-src``). Synthesis of the patched copy, with release 1.0's script, gives the new
-netlist. ``flow/eco_cones.py`` simulates both synthesized netlists together on random values
-at the register, macro and port boundaries (with chunks of different densities of ones, so
-that wide address decodes are hit) and lists every register input whose function changed.
-For each one it copies the new netlist's fan-in cone down to nets that the old cone already
-has. The ECO stage (``flow/eco.tcl``) adds those cells to release 1.0's routed database,
-moves the register inputs onto them, removes the logic left without loads, puts each new cell
-into the nearest free sites beside the logic that it joins, routes only the nets whose pins
-changed, and fills the rows again. Nothing else moves. The routed netlist is then proved
-equal to the patched RTL (``make equiv-eco``), and the sign-off's own equivalence check
-compares it with the resynthesized netlist.
+netlist. The patch comes in two parts. For the code map and the ID, ``flow/eco_cones.py``
+simulates release 1.0's synthesized netlist together with that of a copy without the
+readback mend, on random values at the register, macro and port boundaries (with chunks of
+different densities of ones, so that wide address decodes are hit), and lists every register
+input whose function changed. For each one it copies the new netlist's fan-in cone down to
+nets that the old cone already has. The mend's resynthesis reshapes the banks' SRAM address
+and enable logic without changing it much, so its cones are not copied. Instead
+``flow/eco_mend.py`` finds the one gate that takes the registered strobe into the banks'
+direct reads and puts an AND of the strobe and ``primed`` in front of its strobe pin, with a
+buffer beside the ``primed`` register for the wire across the die. The ECO stage
+(``flow/eco.tcl``) adds those cells to release 1.0's routed database, moves the changed pins
+onto them, removes the logic left without loads, puts each new cell into the nearest free
+sites beside the logic that it joins, routes only the nets whose pins changed, and fills the
+rows again. Nothing else moves. The routed netlist is then proved equal to the patched RTL
+(``make equiv-eco``), and the sign-off's own equivalence check compares it with the
+resynthesized netlist.
 
 The proof takes three steps. The patched RTL is proved equal to its own synthesized netlist
 with that synthesis's hints, as release 1.0's RTL is. The stitched netlist of release 1.1
@@ -901,18 +912,21 @@ synthesized netlist with scan_en held off, and the routed ECO netlist equal to t
 one register by register. The synthesis hints do not fit the ECO's netlist, whose cells come
 from release 1.0's synthesis, so a direct proof against the RTL left the readback path's
 cones undecided after half an hour. The middle step, given release 1.0's synthesized netlist
-instead, finds exactly the six changed register inputs (``make equiv-eco-cross``).
+instead, finds 34 points that differ, the changed register inputs and the banks' SRAM
+address and enable pins, and names the new cells as suspects (``make equiv-eco-cross``, run
+R27).
 
 The patch on release 1.0's netlist is small:
 
-================================ =====
-Patch figure                     Value
-================================ =====
-register inputs compared         51,804
-register inputs changed          6
-cells to add                     22
-synthesized cells left unloaded  15
-================================ =====
+===================================== =====
+Patch figure                          Value
+===================================== =====
+register inputs compared              51,804
+register inputs changed by the map    6
+cells to add for the map              22
+synthesized cells left unloaded       15
+cells to add for the mend             2
+===================================== =====
 
 The six inputs are symbol_mid[1:0], illegal_mid and decision_mid[0] in the PCS port and
 cfg_rdata[1:0] in the register unit. decision_mid[1] keeps its function, since the sign bit
@@ -921,13 +935,14 @@ synthesis of the patched RTL groups the read multiplexer's terms differently, an
 stops only at nets that the old cone has.
 
 The bounds of the ECO's sign-off follow from these figures. The stage adds exactly the
-patch's 22 cells and no repair cells, so cells_added is at most 22. It removes the 15
+patch's 24 cells and no repair cells, so cells_added is at most 24. It removes the 15
 unloaded synthesized cells and the repair buffers that layout put on their nets (hold
-buffers on the short transmit hops), so cells_removed is at most 25. No cell is resized or
-moved. The nets whose pins change are the 22 new nets, the existing nets that gain a load
-from a new cell (at most one for each of the patch's 58 inputs) and the nets that lose one
-when a cell goes, about 60 in all; detailed routing also rips up some neighbours to fit
-them, so nets_rerouted is bounded at 150. These bounds stand in the ECO's sign-off
+buffers on the short transmit hops), so cells_removed is at most 25. The mend removes
+nothing, because the gate that it feeds keeps its other input. No cell is resized or
+moved. The nets whose pins change are the 24 new nets, the existing nets that gain a load
+from a new cell (at most one for each of the patch's 61 inputs) and the nets that lose one
+when a cell goes or a pin moves, about 65 in all; detailed routing also rips up some
+neighbours to fit them, so nets_rerouted is bounded at 150. These bounds stand in the ECO's sign-off
 configuration under [[goal]], and the [frozen] table keeps ports, pins, pin order, outline,
 clock tree and placement, with each removed cell named under except.
 
@@ -936,12 +951,14 @@ the base layers: the new cells bring their own diffusion, poly, contacts and Met
 rerouted nets change Metal1 to Metal5. A metal-only change would have needed spare gates
 placed in release 1.0 near the PCS port's mid registers (an XOR, a NOR with an inverted
 input and two ANDs for the transmit map, one NOR for the receive map) and near the register
-unit's read multiplexer (a handful of NAND and AOI gates for the revision bits), joined to
-the logic by metal alone.
+unit's read multiplexer (a handful of NAND and AOI gates for the revision bits), and an AND
+and a buffer for the mend, joined to the logic by metal alone.
 
 Timing repair is held to what the change touched. The stage times the design before and
-after, and the paths through the new cells have at least 4.6 ns of setup slack and 0.16 ns
-of hold slack in the layout's own timing (run R13), so no repair was needed. The stage would
+after. The paths through the code map's cells have at least 4.6 ns of setup slack and
+0.16 ns of hold slack in the layout's own timing (run R13), and the mend's path from the
+``primed`` register to the SRAMs' address pins has 1.70 ns of setup slack (run R27), so no
+repair was needed. The stage would
 have to be extended with a repair of those paths alone if one missed.
 
 
@@ -970,6 +987,17 @@ TAIL_BANKS to 4. The copy's model writes its vectors at four banks. The design d
 (``derivative/rxdsp4.json``), the testbench runs, synthesis and the equivalence reference
 all read that copy, and the flow runs in ``build/rxdsp4`` with the settings of
 ``flow/rxdsp4.tcl`` read over the block's.
+
+The layout is made from a second copy without the readback mend (``make rxdsp4-base-src``),
+and the mend is then an ECO on its routed database with release 1.1's rules, in
+``build/rxdsp4/eco1`` (``make rxdsp4-eco``). The code map is in both copies, so the cone part
+of the patch is empty, and ``flow/eco_mend.py`` finds the gate (a NOR at four banks, an OR at
+three). The ECO adds two cells and removes none, so the sign-off configuration holds
+cells_added at 2 and cells_removed, cells_resized and cells_moved at 0. Four nets change
+pins: the two new nets, the ``primed`` net and the strobe's net at the gate. Release 1.1
+rerouted 81 nets for about 60 changed ones (run R13), which gives under 10 here, and
+nets_rerouted is bounded at 30. The routed ECO netlist is proved equal to the mended copy's
+RTL in release 1.1's three steps (``make equiv-eco-rxdsp4``).
 
 The testbench learns the bank count from the ID and checks that the case files hold the
 coefficient words of that many banks, so the four-bank vectors stop at once on a three-bank
