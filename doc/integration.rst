@@ -239,20 +239,21 @@ reader of pcs_rx_decision must change in the same chip release. The ID register 
 abstract, the clock tree, the budgets and the power grid are those of release 1.0; the
 abstract of 1.1 equals 1.0's (``make check-abstract-eco``).
 
-The ECO adds cells only behind the east ports' mid-die registers, so the east ports' figures
-in the timing models hardly move. The table gives the slack of each east port against its
-2.9 ns budget in the flat block with the views' parasitics, setup and hold, for both
-releases (views of run R13).
+The ECO adds cells behind the east ports' mid-die registers and, for the readback mend, an
+AND gate and a buffer between the FIFO's ``primed`` register and the tail banks, so the east
+ports' figures in the timing models hardly move. The table gives the slack of each east port
+against its 2.9 ns budget in the flat block with the views' parasitics, setup and hold, for
+both releases (release 1.0's views as in run R13, release 1.1's views of run R27).
 
 ==================== ====================== ====================== ====================== ======================
 Port                 slow 1.0 (setup/hold)  slow 1.1               fast 1.0               fast 1.1
 ==================== ====================== ====================== ====================== ======================
 pcs_tx_symbol[0]     1.763 / 0.672          1.764 / 0.672          2.680 / 0.274          2.681 / 0.274
-pcs_tx_symbol[1]     1.556 / 0.855          1.556 / 0.855          2.603 / 0.340          2.603 / 0.340
-pcs_tx_valid         1.893 / 0.555          1.891 / 0.557          2.730 / 0.229          2.729 / 0.230
-pcs_rx_decision[0]   1.774 / 1.216          1.771 / 1.218          2.691 / 0.462          2.689 / 0.463
+pcs_tx_symbol[1]     1.556 / 0.855          1.557 / 0.855          2.603 / 0.340          2.603 / 0.340
+pcs_tx_valid         1.893 / 0.555          1.889 / 0.559          2.730 / 0.229          2.728 / 0.231
+pcs_rx_decision[0]   1.774 / 1.216          1.771 / 1.217          2.691 / 0.462          2.689 / 0.463
 pcs_rx_decision[1]   1.979 / 1.026          1.980 / 1.025          2.775 / 0.382          2.775 / 0.382
-pcs_rx_valid         2.190 / 0.854          2.190 / 0.854          2.847 / 0.322          2.847 / 0.322
+pcs_rx_valid         2.190 / 0.854          2.189 / 0.854          2.847 / 0.322          2.847 / 0.322
 ==================== ====================== ====================== ====================== ======================
 
 ``make views-eco`` writes release 1.1's views into ``build/eco1/views`` beside release 1.0's
