@@ -1141,6 +1141,8 @@ loads the case files must fail on it. ``make bench-rxdsp4-cross`` runs the four-
 on release 1.1's three-bank RTL, where every such run stops on the size of the coefficient
 file and the code_map run on the ID. The depth, code_map, saturation and limits runs build
 their own vectors with the tail frozen, so they cannot tell three banks from four.
+``make bench-rxdsp4-cross-mend`` runs the bench on the copy without the readback mend, whose
+fifo run must fail at the four tail reads made with the strobe held high before priming.
 
 The derivative's bench adds one run, ``+test=dfe_clamp``, in the entry of tone, saturation and
 limits. The DFE accumulators saturate at 2^31 - 1 and -2^31, and no other run reaches those
