@@ -5,8 +5,8 @@ One line for each run that decided something. WNS and TNS are setup at the slow 
 dsp_clk, hold at the fast corner; "-" where the stage did not give the figure. The R09 trials
 are layouts built outside the repository's history, timed by the sign-off's slack check
 alone; their record describes each. From R15 on, rows at four banks are the derivative rxdsp4;
-R15, R17A and R22 give the layout's own timing (R22 after the repair on global routes, with
-the density limit at the flow's placer draw), the others the sign-off's.
+R15, R17A, R22 and R27A to R27C give the layout's own timing (R22 after the repair on global
+routes, with the density limit at the flow's placer draw), the others the sign-off's.
 
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================
 run   commit      banks  stage      WNS ns   TNS ns    hold ns   overflow   DRC   area um2 (utilization)      record
@@ -43,4 +43,10 @@ R24   066982d     4      bench      -        -         -         -          -   
 R25   a68f4a6     4      sign-off   +0.153   0.000     +0.049    1 edge     0     2,665,930 (63%)             R25-rxdsp4-whole-signoff
 R25b  c79b2ec     4      sign-off   -        -         -         -          -     (stopped, no verdict)       R25-rxdsp4-whole-signoff
 R26   6a958d9     2-4    CI         -        -         -         -          -     48 min 30 s                 R26-rxdsp4-ci
+R27A  -           3      routed     +0.007   0.000     +0.033    -          -     fresh layout, not kept      R27-readback-mend
+R27B  -           4      routed     +0.010   0.000     +0.096    6 edges    0     fresh layout, not kept      R27-readback-mend
+R27C  -           3      ECO        -1.705   -         +0.101    -          0     cone copy, not kept         R27-readback-mend
+R27   278daed     3      sign-off   +0.134   0.000     +0.058    1 edge     0     ECO: +24 -16 cells (62.8%)   R27-readback-mend
+R27   278daed     4      sign-off   +0.153   0.000     +0.049    1 edge     0     ECO: +2 -0 cells (62.6%)    R27-readback-mend
+R28   23390a1     2-4    CI         -        -         -         -          -     38 min 7 s, not alone       R28-ci-readback-mend
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

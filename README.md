@@ -11,7 +11,7 @@ size that the requirements plan, and is laid out and signed off on its own.
 
 ![Routed design, layout of run R11](runs/final.png)
 
-![Routed derivative rxdsp4, layout of run R19](runs/rxdsp4_final.png)
+![Routed derivative rxdsp4, layout of run R27 (R19's layout with the readback mend)](runs/rxdsp4_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review
 table `doc/design_review.rst` and the notes for chip integration `doc/integration.rst`.
@@ -21,15 +21,42 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | f40267d | R11 (whole sign-off, SIGNOFF PASS), R12 (release run from a clean clone) | first release |
-| 1.1 | ee9de01 | R13 (ECO and its whole sign-off, SIGNOFF PASS), R14 (release run from a fresh clone with the locked limits beside it, SIGNOFF PASS for 1.0 and 1.1) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database |
-| 2.0 (not declared) | - | R15 to R19 (derivative rxdsp4, SIGNOFF PASS in R19), R22 to R26 (the open items of 2.0); the release run is still to come | four tail banks (544 echo taps, nine SRAMs), ID 0x5244_0402, its own outline and layout |
+| 1.1 | ee9de01, without the readback mend | R13 (ECO and its whole sign-off, SIGNOFF PASS), R14 (release run from a fresh clone with the locked limits beside it, SIGNOFF PASS for 1.0 and 1.1) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database. This layout lacks the readback mend and is replaced by the one below |
+| 1.1 with the readback mend (not declared) | 278daed (layout) | R27 (the ECO with the mend and its whole sign-off, SIGNOFF PASS); the release run is still to come | as above, and a tail bank's direct read is held off only by a strobe that starts a step, so a tail read answers while the strobe is held high before priming; the same ECO on release 1.0's routed database with two more cells; ID unchanged (0x5244_0302) |
+| 2.0 (not declared) | 278daed (layout) | R15 to R19 (derivative rxdsp4, SIGNOFF PASS in R19), R22 to R26 (the open items of 2.0), R27 (the readback mend as an ECO on R19's layout, SIGNOFF PASS); the release run is still to come | four tail banks (544 echo taps, nine SRAMs), ID 0x5244_0402, its own outline and layout, with the readback mend |
+
+## Readback mend (run R27)
+
+Release 1.1 and the derivative rxdsp4 hold a tail bank's direct read off only for a strobe
+that the primed FIFO can accept (`eco/readback_hold_rtl.patch`, the plan's "Readback"), so a
+tail read answers within 18 cfg_clk cycles while afe_adc_strobe is high in every cycle before
+priming. Release 1.0 and the first layout of release 1.1 hold it off for every registered
+strobe and never answer such a read; release 1.0 keeps its RTL and layout, and the interface
+document states its behaviour.
+
+The fifo run of both benches now reads one tail tap of each bank with the strobe high in
+every cycle before priming and requires each read within 18 cfg_clk cycles
+(`eco/readback_hold_bench.patch`). It fails on the copies without the mend (`make
+bench-eco-cross-mend`, `make bench-rxdsp4-cross-mend`, both in CI) and passes on the mended
+ones.
+
+Both layouts take the mend as an ECO on their signed-off routed databases, as release 1.1
+was made: `flow/eco_mend.py` puts an AND of the strobe and `primed` in front of the one gate
+that takes the strobe into the banks' direct reads, with a buffer beside the `primed`
+register. Two cells are added and none removed; setup and hold in the layout's own timing
+are those before the ECO, and the new path has 1.70 ns (1.1) and 1.67 ns (rxdsp4) of setup
+slack. Fresh layouts from the mended RTL and a copy of the resynthesized cones were tried
+first and not kept (R27). Both whole sign-offs pass with `--record`:
+`SIGNOFF PASS rxdsp_eco1: 30 passed` and `SIGNOFF PASS rxdsp4: 30 passed`, each with its
+[frozen] table and the ECO's goals, and every project check passes on both layouts (R27).
+CI from a fresh clone of 23390a1 passes every step (R28). Neither has had its release run.
 
 ## Release 2.0: the derivative rxdsp4 (release run still open)
 
 Release 2.0 is the derivative rxdsp4, the block at TAIL_BANKS = 4, the size that the
-requirements plan: 544 echo taps and nine SRAMs, with release 1.1's function (ID
-0x5244_0402). It is not declared yet: its release run (`make signoff` over all three designs
-from a fresh clone of the release commit, with the release bars) has not been made. What is
+requirements plan: 544 echo taps and nine SRAMs, with release 1.1's function and the readback
+mend (ID 0x5244_0402). It is not declared yet: its release run (`make signoff` over all three
+designs from a fresh clone of the release commit, with the release bars) has not been made. What is
 closed and what stays open is listed below, each with its run.
 
 **Release note, 2.0 (draft until the release run).**
@@ -42,15 +69,22 @@ closed and what stays open is listed below, each with its run.
   with the dfe_clamp run, the cross runs on the three-bank RTL, an idle bank 3 and DFE
   accumulators that wrap, the dfe_clamp cases through the reference model, the mutant proofs,
   the floorplan, derate, trunk, SRAM clock, scan shift, four-state and view checks, and the
-  two-step equivalence proof of the routed netlist.
+  equivalence proof of the routed netlist. The readback mend comes from release 1.1's
+  patches and is laid in by the ECO of `flow/eco_mend.py` on the derivative's routed
+  database, under the [frozen] table and goals of `signoff/rxdsp4.toml`.
 - *Configuration.* make writes the sources as a copy (`make rxdsp4-src`: release 1.0's RTL,
-  release 1.1's patches, then `derivative/*.patch` in name order) and builds it in
-  `build/rxdsp4` (`make rxdsp4`), with the views in `build/rxdsp4/views`. Outline 2761.29 x
-  1840.86 um, fixed at RTL freeze (commit 32dfa9d) and held by the floorplan check and the
-  locked goal. Releases 1.0 and 1.1 are unchanged and build byte for byte (routed DEF and GDS
-  md5 a8aebf9e and a0c1c4c6 for 1.0, 6c9128ef and 8c92051a for 1.1, as in R14).
+  release 1.1's patches, then `derivative/*.patch` in name order) and a second copy without
+  the readback mend (`make rxdsp4-base-src`). It lays the second out in `build/rxdsp4` (routed
+  DEF md5 270aca65919c, R19's) and applies the mend's ECO in `build/rxdsp4/eco1` (`make
+  rxdsp4`: routed DEF md5 1236e89e0628, GDS baa6ae4ba156), with the views in
+  `build/rxdsp4/eco1/views`. Outline 2761.29 x 1840.86 um, fixed at RTL freeze (commit
+  32dfa9d) and held by the floorplan check and the locked goal. Release 1.0 is unchanged and
+  builds byte for byte (routed DEF and GDS md5 a8aebf9e and a0c1c4c6, as in R14); release
+  1.1's ECO now carries the mend (routed DEF md5 5f5ad64f8135, GDS c819710ae3b8), and its
+  layout without the mend (6c9128ef and 8c92051a) builds at commit c1ea311.
 - *For the PHY top.* Ports, port names, budgets, clocks, resets, register map, code map,
-  latency (11 cycles) and throughput (2 cycles per symbol) are those of release 1.1; outline,
+  readback, latency (11 cycles) and throughput (2 cycles per symbol) are those of release
+  1.1 with the mend; outline,
   pins, macros, power and IR, ID and echo span differ, as `doc/integration.rst` lists.
 - *Known limits.* Listed under "Open and known weak for rxdsp4" below.
 
@@ -64,42 +98,49 @@ pipeline change. Later changes to the derivative's patches are the testbench pat
 in `flow/rxdsp4.tcl` at commit 8bd1ec5, held by `make check-floorplan-rxdsp4` and, since
 commit 92cd029, by the goal die_area_um2 <= 5,083,149 um2 in the locked limits of rxdsp4.
 
-**rxdsp4, SIGNOFF PASS (run R25, sources of commit a68f4a6, layout of commit 44c901b
-rebuilt byte for byte).** The whole sign-off in both modes with the locked limits beside the
-project gave `SIGNOFF PASS rxdsp4: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`, with the outline goal compared, and `--record` wrote the same 19 figures as R19 to
-`runs/signoff.csv`. The layout is that of R19 (routed DEF md5 270aca65919c); the bench gained
-the dfe_clamp run. Every project check passed on that layout (R25).
+**rxdsp4 with the readback mend, SIGNOFF PASS (run R27, layout of commit 278daed: R19's
+layout, routed DEF md5 270aca65919c, with the mend's ECO, 1236e89e0628).** The whole
+sign-off in both modes with the locked limits beside the project and `--record` gave
+`SIGNOFF PASS rxdsp4: 30 passed; not applicable: rebuilt, levels, faults, record` in 75
+minutes, with the outline goal and the ECO's [frozen] table and goals compared. Every
+project check passed on that layout (R27). Before the mend the same layout passed as R19 and
+R25.
 
 | target (rxdsp4) | specification | measured | run |
 |---|---|---|---|
-| throughput, latency | 2 cycles per symbol; at most 12 cycles, fixed | 2.0; 11 cycles, min = max | R25 |
-| size | about 108,000 cells (the locked bar reads 216,000 and allows 1.5 times it) | 133,881 after synthesis (131,098 without buffers and ties, the sign-off's count), 20,318 registers | R15, R25 |
-| setup, slow corner, aging derates | WNS >= 0 | +0.153 ns (func), +4.96 ns (shift) | R25 |
-| hold, all corners | >= 0 | +0.049 ns (fast, func), +0.060 ns (fast, shift) | R25 |
-| outline | placed area at 60%, 1.5:1, fixed at RTL freeze | 2761.29 x 1840.86 um; floorplan check and the locked goal on die_area_um2 pass | R15, R25 |
-| floorplan | bank 3 north-east, A3/A2 wall at the center line, PCS pins in bank 2's band | as planned; port registers within 100 um of their pins | R25 (`make check-floorplan-rxdsp4`) |
+| throughput, latency | 2 cycles per symbol; at most 12 cycles, fixed | 2.0; 11 cycles, min = max | R27 |
+| size | about 108,000 cells (the locked bar reads 216,000 and allows 1.5 times it) | 133,714 after synthesis of the mended RTL (131,197 without buffers and ties, the sign-off's count), 20,318 registers; the layout's synthesis without the mend has 133,890 | R15, R27 |
+| setup, slow corner, aging derates | WNS >= 0 | +0.153 ns (func), +4.96 ns (shift) | R27 |
+| hold, all corners | >= 0 | +0.049 ns (fast, func), +0.060 ns (fast, shift) | R27 |
+| outline | placed area at 60%, 1.5:1, fixed at RTL freeze | 2761.29 x 1840.86 um; floorplan check and the locked goal on die_area_um2 pass | R15, R27 |
+| floorplan | bank 3 north-east, A3/A2 wall at the center line, PCS pins in bank 2's band | as planned; port registers within 100 um of their pins (placed database; the ECO moves no cell) | R27 (`make check-floorplan-rxdsp4`) |
 | new four-bank paths | met at placement within about 5% of the period | bank 3 into bank 1 +0.461 ns, PCS in +1.746 ns, out +0.913 ns at placement | R15 |
-| scan | 16 balanced chains | 1,269 or 1,270 flops; every chain shifts | R25 |
-| clock trunk, leaves | Metal4/Metal5 at double width; Metal2/Metal3 | trunk report clean (1,374 trunk, 4,817 leaf nets) | R25 |
-| SRAM clocks | on time or early at all nine | 217 to 358 ps before the registers' median | R25 |
+| scan | 16 balanced chains | 1,269 or 1,270 flops; every chain shifts | R27 |
+| clock trunk, leaves | Metal4/Metal5 at double width; Metal2/Metal3 | trunk report clean (1,374 trunk, 4,817 leaf nets) | R27 |
+| SRAM clocks | on time or early at all nine | 217 to 358 ps before the registers' median | R27 |
 | global routing | no edge over its tracks or the held capacity | none over its tracks; 1 edge one track over the held capacity (FFE update logic); a local density limit did not clear it (R22) | R19, R22 |
-| detailed routing, DRC, LVS, antennas | clean | clean | R25 |
-| static IR drop | 2% per rail | 0.169% VDD, 0.122% VSS; grid derived again for four banks in the plan | R25 |
-| power, workload | reported | 45.36 mW at the typical corner | R25 |
-| equivalence | routed netlist equal to the derivative's RTL | proved in two steps (`make equiv-final-rxdsp4`, in CI); the sign-off's rtl and equiv checks pass | R25 |
-| coverage, mutants | 90%; the sign-off's bars | 100% lines (1,275), 100% branches (495); 28 of 30, 17 of 20 | R25 |
-| mutant survivors | proved or killed (review H-11) | 94 proved on its unit from the dsp reset; 14 differs at its unit only by an update with a step of 0; 27, 93 and 104 undecided after two or three attempts; the four stay argued equivalent | R23 |
+| readback mend, ECO | frozen: ports, pins, pin order, outline, clock tree, placement; at most 2 cells added, none removed, resized or moved, 30 nets rerouted (plan, derivative) | unchanged; 2, 0, 0, 0; 5 nets; the mend's path +1.67 ns | R27 |
+| detailed routing, DRC, LVS, antennas | clean | clean | R27 |
+| static IR drop | 2% per rail | 0.169% VDD (2.03 mV); grid derived again for four banks in the plan | R27 |
+| power, workload | reported | 45.36 mW at the typical corner | R27 |
+| equivalence | routed netlist equal to the derivative's RTL | the routed ECO netlist proved equal to the mended RTL in three steps (`make equiv-eco-rxdsp4`, in CI); the sign-off's rtl and equiv checks pass | R27, R28 |
+| coverage, mutants | 90%; the sign-off's bars | 100% lines, 100% branches; 28 of 30, 17 of 20; mutant 19 falls in the mend and is caught | R27 |
+| mutant survivors | proved or killed (review H-11) | the same five as before the mend; 94 proved on its unit from the dsp reset; 14 differs at its unit only by an update with a step of 0; 27, 93 and 104 undecided after two or three attempts; the four stay argued equivalent | R23, R27 |
 | DFE saturation | reached and compared (review H-12) | tap 5 held at both limits by `+test=dfe_clamp`; the reference model agrees on both cases; a wrapping copy fails | R24 |
-| bench at four banks | every run passes; a missing or idle bank 3 fails | 12 of 12 entries; the three-bank build, an idle bank 3 and wrapping DFE accumulators fail | R25, `make bench-rxdsp4-cross`, `make bench-rxdsp4-idle-bank`, `make bench-rxdsp4-dfe-clamp-variant` |
-| releases 1.0 and 1.1 | byte for byte as in R14 | routed DEF and GDS md5 unchanged | R25 (built in an empty build folder), R26 |
-| CI | covers the derivative; aims at 30 minutes | every step passes; 48 min 30 s from a fresh clone of 6a958d9 with an empty HOME, alone: aim missed (R20: 24 min 50 s) | R26 |
+| bench at four banks | every run passes; a missing or idle bank 3 fails; a tail read before priming answers with the strobe held high | 12 of 12 entries; the three-bank build, an idle bank 3, wrapping DFE accumulators and the copy without the mend fail | R27, R28, `make bench-rxdsp4-cross`, `make bench-rxdsp4-idle-bank`, `make bench-rxdsp4-dfe-clamp-variant`, `make bench-rxdsp4-cross-mend` |
+| release 1.0, the derivative before the ECO | byte for byte | routed DEF and GDS md5 of 1.0 as in R14, the derivative's block as R19's | R27, R28 (built in empty build folders) |
+| CI | covers the derivative; aims at 30 minutes | every step passes; 48 min 30 s from a fresh clone of 6a958d9 with an empty HOME, alone (R26); 38 min 7 s from a fresh clone of 23390a1, not alone (R28): aim missed | R26, R28 |
 
 Open and known weak for rxdsp4:
 
-- The release run of 2.0 (`make signoff` over all three designs from a fresh clone, with the
-  release bars) has not been made, so 2.0 is not declared. The release bars were applied to
-  rxdsp4 alone in R21; no recorded run has applied them to releases 1.0 and 1.1.
+- The release run of 2.0 and of release 1.1 with the readback mend (`make signoff` over all
+  three designs from a fresh clone, with the release bars) has not been made, so neither is
+  declared. The release bars were applied to rxdsp4 alone in R21, before the mend; no recorded
+  run has applied them to releases 1.0 and 1.1.
+- The mended designs stand on ECOs of their earlier layouts. Laid out afresh from the mended
+  RTL, both missed the margin that sign-off needs on the FFE's sums (+0.010 ns at four banks,
+  +0.007 ns at three in the layout's own timing, where the signed-off layouts read +0.264 and
+  +0.256 ns), so a later RTL change that is laid out anew needs closure work there (R27).
 - Global routing's one edge over the held capacity, with the routed repair's updates seeing
   up to seven; the cause is the FFE's update logic, as in release 1.0. The one attempt at it
   (a local density limit of 60% over that logic, R22) moved the tightest spot and was not
@@ -109,63 +150,64 @@ Open and known weak for rxdsp4:
   refuted 14 at its unit, where the difference is an update with a step of 0 that no output
   shows. Only 94 is proved. The proofs (`make proofs-rxdsp4-mutants`, about 35 minutes) are
   not in CI or `make signoff`.
-- The whole sign-off of the derivative's final bench has not run. The bench's test sequence
-  is one function of the simulation model that the sign-off compiles single-threaded, and the
-  dfe_clamp run as first written made it 20% larger: the whole sign-off R25 (SIGNOFF PASS)
-  took 177 minutes against R19's 71. Commit 6a958d9 runs dfe_clamp in a process of its own,
-  which brings that function back to its former size (R24); R25b, on an interim commit, was
-  stopped without a verdict, and the final bench's sign-off checks of bench, coverage and
-  mutants ran in CI (R26). The release run will be its first whole sign-off.
 - Only DFE tap 5 is driven into its limits; a clamp to any value from 0x7FFE8000 up (or below
   -2^31 + 2^15) gives the same coefficient and would pass (R24).
 - The depth, code_map, saturation, limits and dfe_clamp runs freeze the tail and cannot see
   bank 3; the other runs catch an idle bank 3 from symbol 576 on, and the short case's runs
   with only 12 to 15 errors.
-- CI misses its 30-minute aim: 48 min 30 s from a fresh clone of 6a958d9 (R26), every step
-  passing, against 24 min 50 s in R20 with the same lanes. Its time goes into five
-  single-threaded compiles of the bench's simulation model (about 19 minutes each for release
-  1.0's, about 30 for the derivative's in this session), side by side with the two layout
-  lanes. The derivative's main generated function is the size it was in R20, and no run here
-  told the machine's speed apart from the change.
+- CI misses its 30-minute aim: 48 min 30 s from a fresh clone of 6a958d9 alone (R26), and
+  38 min 7 s from a fresh clone of 23390a1 with a whole sign-off beside it (R28), every step
+  passing, against 24 min 50 s in R20. In R26 its time went into five single-threaded
+  compiles of the bench's simulation model, side by side with the two layout lanes; R28 did
+  not time CI alone.
+- A whole sign-off beside CI's five lanes runs out of memory on this machine (48 GiB): the
+  first sign-off of release 1.1 with the mend was killed by the kernel (R27). Whole sign-offs
+  run alone.
 
 ## Release 1.1
 
 Release 1.1 is a functional ECO on release 1.0's routed database, which make still builds
-from 1.0's own RTL and scripts. The RTL change and the testbench and model change are patches
-in `eco/` that make applies to a copy (`make eco-src`). `flow/eco_cones.py` compares the
-synthesized netlists of both RTL versions and finds 6 changed register inputs and 22 cells to
-add; `flow/eco.tcl` adds them to the routed database beside the logic that they join,
+from 1.0's own RTL and scripts. The RTL changes and the testbench and model changes are
+patches in `eco/` that make applies to a copy (`make eco-src`). `flow/eco_cones.py` compares
+release 1.0's synthesized netlist with that of the copy without the readback mend and finds
+6 changed register inputs and 22 cells to add, and `flow/eco_mend.py` adds the mend's two
+cells; `flow/eco.tcl` adds them to the routed database beside the logic that they join,
 removes the 16 cells left without loads, and routes only the touched nets. Ports, pins, pin
 order, outline, clock tree and the placement of every other cell are unchanged, which the
 sign-off's frozen check confirms against release 1.0's routed DEF. The plan's section
 "Release 1.1" derives the ECO's bounds and gives what a metal-only change would have needed.
 
 The ECO's own sign-off configuration is `signoff/rxdsp_eco1.toml`, with the same locked
-limits, a [frozen] table and goals on the ECO's figures. **Release 1.1, SIGNOFF PASS**: its
-whole run R13 (both modes, every corner) gave `SIGNOFF PASS rxdsp_eco1: 30 passed`, and the
-project's checks passed on its layout (scan shift, four-state outputs, floorplan, derates,
-trunk report, SRAM clocks, view checks, abstract equal to 1.0's). The project's own proof of
-the routed ECO netlist against the patched RTL passes in three steps (`make equiv-eco`, in
-CI). The release run R14, `make signoff` from a fresh clone of ee9de01 with the locked limits
-beside the clone, built both releases (layouts byte for byte those of R11 and R13) and gave
-`SIGNOFF PASS rxdsp: 30 passed` and `SIGNOFF PASS rxdsp_eco1: 31 passed` (lock compared in
-both), with every project check passing on both layouts, in 2 h 14 min. Release 1.1 is
-declared on commit ee9de01; the commits after it change documents alone.
+limits, a [frozen] table and goals on the ECO's figures. **Release 1.1 with the readback
+mend, SIGNOFF PASS (run R27, layout of commit 278daed, routed DEF md5 5f5ad64f8135).** The
+whole sign-off in both modes with the locked limits beside the project and `--record` gave
+`SIGNOFF PASS rxdsp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record` in 67
+minutes, and every project check passed on that layout (scan shift, four-state outputs,
+floorplan, derates, trunk report, SRAM clocks, view checks, abstract equal to 1.0's). The
+project's own proof of the routed ECO netlist against the mended RTL passes in three steps
+(`make equiv-eco`, in CI). Its release run (`make signoff` from a fresh clone) has not been
+made.
+
+The first layout of release 1.1, without the mend, was declared on commit ee9de01 after its
+whole run R13 (`SIGNOFF PASS rxdsp_eco1: 30 passed`) and its release run R14 (`make signoff`
+from a fresh clone of ee9de01: `SIGNOFF PASS rxdsp: 30 passed` and `SIGNOFF PASS rxdsp_eco1:
+31 passed`, lock compared in both, every project check passing, in 2 h 14 min). The mended
+layout replaces it; that layout builds at commit c1ea311 (`make eco`).
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
-| frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but for the ECO | unchanged; 16 removed cells, each listed | R13 (frozen) |
-| cells added, removed, resized, moved | at most 22, 25, 0, 0 (plan, "Release 1.1") | 22, 16, 0, 0; 8 of the new cells take size 2 | R13 |
-| nets rerouted | at most 150 | 81 (65 new or changed, 16 removed), on Metal1 to Metal5 | R13 |
-| router violations, wiring | none | 0, 0 | R13 (ECO stage) |
-| changed paths | setup and hold met | at least 4.6 ns setup and 0.16 ns hold slack in the layout's timing | R13 (ECO stage) |
-| bench on the patched copy | every run passes | 12 of 12 (with `+test=code_map`), latency 11, 2.0 cycles per symbol | R13 |
-| coverage, mutants on the patched copy | 90%; 26 of 30, 14 of 20 | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 (function run) | R13 |
-| cross runs | 1.1 bench fails on 1.0 RTL and 1.0 bench on 1.1 RTL | both fail in every run, as expected | R13 (`make bench-eco-cross`) |
-| setup, hold (slow, fast; both modes) | >= 0 | +0.134 ns, +0.058 ns | R13 (whole sign-off) |
-| electrical, clocks, DRC, LVS, antennas, IR | pass | pass; 43.23 mW on the workload | R13 |
-| equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl pass; the project's proof passes in three steps (patched RTL to its synthesized netlist, to the ECO's stitched netlist, to the routed netlist) in 1.5 minutes, and its middle step fails against release 1.0's netlist (`make equiv-eco-cross`) | R13 (sign-off); R14 (the project's proof) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS rxdsp_eco1: 30 passed (R13); 31 passed with lock compared, from a fresh clone (R14) | R13, R14 |
+| frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but for the ECO | unchanged; 16 removed cells, each listed | R27 (frozen) |
+| cells added, removed, resized, moved | at most 24, 25, 0, 0 (plan, "Release 1.1") | 24, 16, 0, 0; 9 of the new cells take size 2 | R27 |
+| nets rerouted | at most 150 | 85, on Metal1 to Metal5 | R27 |
+| router violations, wiring | none | 0, 0 | R27 (ECO stage) |
+| changed paths | setup and hold met | code map at least 4.6 ns setup and 0.16 ns hold (R13); the mend's path +1.70 ns setup; worst slack of the layout's timing unchanged | R13, R27 (ECO stage) |
+| bench on the patched copy | every run passes | 12 of 12 (with `+test=code_map` and the fifo run's tail reads before priming), latency 11, 2.0 cycles per symbol | R27 |
+| coverage, mutants on the patched copy | 90%; 26 of 30, 14 of 20 | 99.69% lines, 99.60% branches; 28 of 30, 17 of 20 | R27 |
+| cross runs | 1.1 bench fails on 1.0 RTL, 1.0 bench on 1.1 RTL, 1.1 bench on 1.1 RTL without the mend | all fail as expected | R27 (`make bench-eco-cross`), R28 (CI) |
+| setup, hold (slow, fast; both modes) | >= 0 | +0.134 ns, +0.058 ns | R27 (whole sign-off) |
+| electrical, clocks, DRC, LVS, antennas, IR | pass | pass; IR drop 0.219% (2.62 mV); 43.23 mW on the workload | R27 |
+| equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl pass; the project's proof passes in three steps (mended RTL to its synthesized netlist, to the ECO's stitched netlist, to the routed netlist), and its middle step fails against release 1.0's netlist at 34 points (`make equiv-eco-cross`) | R27, R28 (CI) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS rxdsp_eco1: 30 passed, with `--record` | R27 |
 
 ## Status
 
@@ -234,13 +276,19 @@ the flow from RTL to GDS (scan stitching, band-split clock gates, clock trees, r
 repair, the trunk pin stage, fill, GDS), the hand-off views and their checks, the project's own
 checks (derates, floorplan, scan shift, four-state outputs, clock trunks, SRAM clocks, views),
 the early check and coverage in CI, and a whole sign-off run with the project's checks that
-passes (R11). Release 1.1 (the ECO, its sign-off configuration, its three-step equivalence
-proof in CI, its views and checks) is closed by runs R13 and R14.
+passes (R11). Release 1.1 with the readback mend (the ECO, its sign-off configuration, its
+three-step equivalence proof in CI, its views and checks) passes its whole sign-off and every
+project check in run R27; its release run is open.
 
 Open and known weak:
 
-- No mutant of the sign-off's draw fell in release 1.1's changed logic; hand-made variants of
-  that logic each fail `+test=code_map` (run R13).
+- No mutant of the sign-off's draw fell in release 1.1's code map logic; hand-made variants of
+  that logic each fail `+test=code_map` (run R13). Mutant 19 (`primed` stuck at 1 in
+  `step_next`) falls in the readback mend, and the fifo run catches it in both designs (R27,
+  R28).
+- Release 1.1 with the readback mend reads the same ID (0x5244_0302) as its first layout of
+  commit ee9de01, so software cannot tell them apart; the first layout is replaced and is not
+  to be delivered.
 - The sign-off's `--release` option was not applied in the release runs R12 and R14; `make
   signoff` now passes it, and no release run has been made with it yet.
 
@@ -299,13 +347,17 @@ KLayout for the GDS, and the synthesis, layout, simulation and equivalence tools
     make views             # the hand-off views in build/views, and their checks
     make check-views-wrong-derates # the timing view check on a fast model with the slow derates, which must fail
     make signoff           # releases 1.0 and 1.1 and the derivative from the checkout, their whole sign-offs under the release bars and the project's checks
-    make eco               # release 1.1: the patched copy, its synthesis and the ECO stage on release 1.0's routed database
+    make eco               # release 1.1: the patched copy, its synthesis and the ECO stage (code map and readback mend) on release 1.0's routed database
     make views-eco         # release 1.1's views in build/eco1/views, and their checks
     make bench-eco         # release 1.1's bench on the patched copy
-    make bench-eco-cross   # each release's bench on the other release's RTL, which must fail
-    make rxdsp4            # the derivative at four banks: its patched copy, flow, GDS and views in build/rxdsp4
+    make bench-eco-cross   # each release's bench on the other release's RTL, and on 1.1 without the readback mend, which must fail
+    make bench-eco-cross-mend    # release 1.1's bench on its RTL without the readback mend, which must fail
+    make rxdsp4            # the derivative at four banks: flow of the copy without the mend in build/rxdsp4, the mend's ECO, GDS and views in build/rxdsp4/eco1
+    make rxdsp4-eco        # the readback mend as an ECO on the derivative's routed database
+    make equiv-eco-rxdsp4  # the derivative's routed ECO netlist against its mended RTL, in three steps
     make bench-rxdsp4      # the derivative's bench at four banks
     make bench-rxdsp4-cross      # the four-bank bench on release 1.1's three-bank RTL, which must fail
+    make bench-rxdsp4-cross-mend # the four-bank bench on the derivative's RTL without the readback mend, which must fail
     make bench-rxdsp4-idle-bank  # the four-bank bench on a copy whose bank 3 adds nothing, which must fail
     make bench-rxdsp4-dfe-clamp-variant  # the dfe_clamp run on a copy whose DFE accumulators wrap, which must fail
     make model-check-dfe-clamp-rxdsp4    # the dfe_clamp run's two cases through the reference model
