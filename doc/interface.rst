@@ -337,8 +337,8 @@ reads it, within 32 accepted strobes of the request's arrival at the bank, or by
 read once no strobe has been accepted for 8 dsp_clk cycles. The request arrives no later
 than 5 cfg_clk cycles after it is presented. Strobes before priming are not accepted, so a
 tail read then answers as with the strobes stopped. Release 1.0 waits for a cycle without a
-registered strobe as well, so there a tail read is not answered while afe_adc_strobe stays
-high. While the dsp side is not ready, coefficient reads wait (see "Resets").
+registered strobe as well, so there a tail read before priming is not answered while
+afe_adc_strobe stays high. While the dsp side is not ready, coefficient reads wait (see "Resets").
 
 =========================================== =================================================
 Access                                      Acknowledged, counted from the request

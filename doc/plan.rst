@@ -377,8 +377,8 @@ directly instead. The direct read is issued only in a cycle in which neither the
 is ``strobe_c1`` and ``primed``) is high, so the cycle A of a step can never follow it. A
 strobe before priming starts no step and holds no read off. A strobe that arrives later
 starts its step as usual, and the macro is never read in two consecutive cycles. Release 1.0
-holds the direct read off for every registered strobe, so there a tail read waits for a
-cycle without one.
+holds the direct read off for every registered strobe, so there a tail read before priming
+waits for a cycle without one.
 
 SRAM read timing
 ----------------
