@@ -115,7 +115,7 @@ tracks, all of them with free tracks, so no edge is over its real capacity. The 
 at (446, 893) to (475, 922) um, where the west column meets the history band between the macros
 of banks 0 and 1. Widening that band from 40 to 60 um moved it by one gcell and changed nothing
 else, and capacity adjustments of 0.55 and 0.45 on Metal2 and Metal3 left 15 edges. This is
-listed as open: the issue asks for no overflow at all.
+listed as open: the target is no overflow at all.
 
 Detailed routing ends with no violation after the router's own antenna cure (85 jumpers), and
 check_antennas finds none. The routed repair kept one round: setup from +0.070 to +0.122 ns and

@@ -75,5 +75,5 @@ Not done
 --------
 
 Padding on the update logic's cells was not tried: after synthesis its cells carry no
-module name, and the issue asked for one attempt. The builds of the attempt stopped at global
+module name, and one attempt was planned. The builds of the attempt stopped at global
 routing; none was routed or signed off. The routing reserve's edge stays open as in R19.
