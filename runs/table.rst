@@ -49,4 +49,5 @@ R27C  -           3      ECO        -1.705   -         +0.101    -          0   
 R27   278daed     3      sign-off   +0.134   0.000     +0.058    1 edge     0     ECO: +24 -16 cells (62.8%)   R27-readback-mend
 R27   278daed     4      sign-off   +0.153   0.000     +0.049    1 edge     0     ECO: +2 -0 cells (62.6%)    R27-readback-mend
 R28   23390a1     2-4    CI         -        -         -         -          -     38 min 7 s, not alone       R28-ci-readback-mend
+R29   b0252c9     3      sign-off   +0.134   0.000     +0.058    1 edge     0     ECO: +24 -16 cells (62.8%)   R29-release-bars-1.1
 ===== =========== ====== ========== ======== ========= ========= ========== ===== =========================== =====================

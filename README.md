@@ -22,7 +22,7 @@ table `doc/design_review.rst` and the notes for chip integration `doc/integratio
 |---|---|---|---|
 | 1.0 | f40267d | R11 (whole sign-off, SIGNOFF PASS), R12 (release run from a clean clone) | first release |
 | 1.1 | ee9de01, without the readback mend | R13 (ECO and its whole sign-off, SIGNOFF PASS), R14 (release run from a fresh clone with the locked limits beside it, SIGNOFF PASS for 1.0 and 1.1) | PCS ports in sign and magnitude (10 is -1, 11 illegal on pcs_tx_symbol), ID revision 0x02; a functional ECO on release 1.0's routed database. This layout lacks the readback mend and is replaced by the one below |
-| 1.1 with the readback mend (not declared) | 278daed (layout) | R27 (the ECO with the mend and its whole sign-off, SIGNOFF PASS); the release run is still to come | as above, and a tail bank's direct read is held off only by a strobe that starts a step, so a tail read answers while the strobe is held high before priming; the same ECO on release 1.0's routed database with two more cells; ID unchanged (0x5244_0302) |
+| 1.1 with the readback mend (not declared) | 278daed (layout) | R27 (the ECO with the mend and its whole sign-off, SIGNOFF PASS), R29 (the same layout under the release bars, SIGNOFF PASS, 31 passed); the release run is still to come | as above, and a tail bank's direct read is held off only by a strobe that starts a step, so a tail read answers while the strobe is held high before priming; the same ECO on release 1.0's routed database with two more cells; ID unchanged (0x5244_0302) |
 | 2.0 (not declared) | 278daed (layout) | R15 to R19 (derivative rxdsp4, SIGNOFF PASS in R19), R22 to R26 (the open items of 2.0), R27 (the readback mend as an ECO on R19's layout, SIGNOFF PASS); the release run is still to come | four tail banks (544 echo taps, nine SRAMs), ID 0x5244_0402, its own outline and layout, with the readback mend |
 
 ## Readback mend (run R27)
@@ -49,7 +49,9 @@ slack. Fresh layouts from the mended RTL and a copy of the resynthesized cones w
 first and not kept (R27). Both whole sign-offs pass with `--record`:
 `SIGNOFF PASS rxdsp_eco1: 30 passed` and `SIGNOFF PASS rxdsp4: 30 passed`, each with its
 [frozen] table and the ECO's goals, and every project check passes on both layouts (R27).
-CI from a fresh clone of 23390a1 passes every step (R28). Neither has had its release run.
+CI from a fresh clone of 23390a1 passes every step (R28). Under the release bars, with the
+figures compared with R27's, release 1.1 with the mend gives `SIGNOFF PASS rxdsp_eco1: 31
+passed` (R29). Neither design has had its release run.
 
 ## Release 2.0: the derivative rxdsp4 (release run still open)
 
@@ -135,8 +137,9 @@ Open and known weak for rxdsp4:
 
 - The release run of 2.0 and of release 1.1 with the readback mend (`make signoff` over all
   three designs from a fresh clone, with the release bars) has not been made, so neither is
-  declared. The release bars were applied to rxdsp4 alone in R21, before the mend; no recorded
-  run has applied them to releases 1.0 and 1.1.
+  declared. The release bars were applied to rxdsp4 alone in R21, before the mend, and to
+  release 1.1 with the mend alone in R29; no recorded run has applied them to release 1.0 or
+  to rxdsp4 with the mend.
 - The mended designs stand on ECOs of their earlier layouts. Laid out afresh from the mended
   RTL, both missed the margin that sign-off needs on the FFE's sums (+0.010 ns at four banks,
   +0.007 ns at three in the layout's own timing, where the signed-off layouts read +0.264 and
@@ -290,7 +293,9 @@ Open and known weak:
   commit ee9de01, so software cannot tell them apart; the first layout is replaced and is not
   to be delivered.
 - The sign-off's `--release` option was not applied in the release runs R12 and R14; `make
-  signoff` now passes it, and no release run has been made with it yet.
+  signoff` now passes it, and no release run has been made with it yet. It was applied to
+  single designs: rxdsp4 before the mend (R21) and release 1.1 with the mend (R29), both
+  SIGNOFF PASS.
 
 - Global routing ends with one gcell edge one track over the capacity held back for the
   detailed router (two during the routed repair's updates), with free tracks, in the FFE's
